@@ -1,0 +1,369 @@
+Wight-DPD interface
+===================
+
+Wight-DPD is the predistorter of one laser lane. It takes two 10-bit samples per
+core cycle on ``sample_in``, sends two predistorted samples per cycle on
+``dac_out`` to the DAC serializer, and takes two 12-bit feedback-ADC
+observations per cycle on ``obs_in``. Software controls it over an APB slave
+port on its own clock. This page gives what you see at the ports and in the
+registers. The number formats and the algorithms behind the figures are in
+the Wight-DPD specification.
+
+Ports
+-----
+
+Every output is driven by a register. Lane 0 is the earlier sample of a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - Core clock, 1.125 GHz (888.9 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, synchronized inside
+   * - ``sample_in``
+     - in
+     - 20
+     - ``clk``
+     - Input samples u, Q0.9; lane 0 in [9:0], lane 1 in [19:10]
+   * - ``dac_out``
+     - out
+     - 20
+     - ``clk``
+     - Predistorted samples, Q0.9; lane 0 in [9:0], lane 1 in [19:10]
+   * - ``obs_in``
+     - in
+     - 24
+     - ``clk``
+     - Feedback-ADC observations y, Q0.11; lane 0 in [11:0], lane 1 in [23:12]
+   * - ``pclk``
+     - in
+     - 1
+     - 
+     - APB clock, 200 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, synchronized inside
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - Byte address; bits [1:0] are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - Read data, valid with ``apb_pready`` in a read
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - Ends the access phase
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - The access was refused and had no effect
+   * - ``apb_irq``
+     - out
+     - 1
+     - ``pclk``
+     - Interrupt, level, high while an enabled bit of IRQ_STATUS is set
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - Scan shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 9
+     - 
+     - Scan chain inputs; chains 0 to 7 on ``clk``, chain 8 on ``pclk``
+   * - ``scan_out``
+     - out
+     - 9
+     - 
+     - Scan chain outputs
+
+Pin placement
+-------------
+
+All sample pins are on the south edge, in the order of the front-end interface
+block, from west to east:
+
+``sample_in[0]``, ``dac_out[0]``, ``sample_in[1]``, ``dac_out[1]``, and so on
+up to ``sample_in[19]``, ``dac_out[19]``, then ``clk``, then ``obs_in[0]`` to
+``obs_in[23]``.
+
+That is 65 pins. ``rst_n``, ``pclk``, ``presetn``, the APB pins and the scan
+pins are on the west edge. The placed order is checked against this list.
+
+Timing at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+   * - ``sample_in`` to ``clk``
+     - 360 ps input delay, 0 ps minimum
+   * - ``dac_out`` from ``clk``
+     - 360 ps output delay, 0 ps minimum
+   * - ``obs_in`` to ``clk``
+     - 400 ps input delay, 0 ps minimum
+   * - APB pins to and from ``pclk``
+     - 2.0 ns input and output delay
+   * - ``rst_n``, ``presetn``
+     - asynchronous
+
+Sample timing
+-------------
+
+A pair driven on ``sample_in`` in core cycle c is held in the input register in
+cycle c + 1 and appears on ``dac_out`` in cycle c + 12. The forward latency
+from input register to output register is therefore 11 cycles. The forward
+path never stalls.
+
+After a core reset, ``dac_out`` is 0 until the first pair driven after the
+reset reaches it, and the tap line starts from zero history.
+
+The frame counter counts core cycles modulo 1,024 and is 0 in the first cycle
+after the core leaves reset (frame cycle 0). If ``rst_n`` is sampled high
+first at clock edge E1, frame cycle 0 is the cycle that starts at edge E1 + 1.
+A pair driven in frame cycle c is held in the input register in frame cycle
+c + 1. A frame boundary is the start of frame cycle 0.
+
+Coefficient swap
+----------------
+
+The active coefficient bank loads the shadow bank at a frame boundary when a
+swap is pending. The new set is used from the input pair held in the input
+register in frame cycle 1,018 of the frame before the boundary. Every output
+sample is computed with one set.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_n`` alone
+     - 32 ``clk`` cycles, with ``clk`` running
+     - Every core register takes its reset value: coefficients back to the
+       identity, sequencer idle, flags and interrupts cleared. SRAM contents
+       are kept. An APB access that the core has not yet acknowledged ends
+       with ``apb_pslverr``. One that it has acknowledged completes normally,
+       with the data read before the reset. Accesses during the reset, and
+       until the reset status has crossed to ``pclk``, end with
+       ``apb_pslverr`` and have no effect.
+   * - ``presetn`` alone
+     - 4 ``pclk`` cycles, with ``pclk`` running
+     - The APB bridge returns to idle and ``apb_irq`` is low. The core is
+       untouched: an access that already reached it completes there, and its
+       result is dropped. The first access after the reset waits until the
+       previous handshake has returned to zero.
+   * - both
+     - both of the above
+     - Both of the above. The two may be released in any order.
+
+``sample_in`` and ``obs_in`` are ignored while the core is in reset.
+
+Registers
+---------
+
+Addresses are byte offsets. Reserved bits read 0 and are ignored on write.
+``K`` is the number of basis terms, 3 x ``MEMORY_DEPTH`` (9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5744_0103
+     - [31:16] 0x5744, [15:8] version 1, [7:0] ``MEMORY_DEPTH``
+   * - 0x004
+     - CONFIG
+     - RW
+     - 0
+     - [2:0] STEP_SHIFT k, [7:4] BATCH (captures per adaptation minus 1),
+       [8] KEEP, [9] ACCUMULATE_ONLY
+   * - 0x008
+     - GAIN
+     - RW
+     - 0x400
+     - [11:0] g, unsigned Q2.10
+   * - 0x00C
+     - DELAY
+     - RW
+     - 0
+     - [2:0] FINE, [8:3] COARSE; together the loop delay D = 8 x COARSE + FINE
+   * - 0x010
+     - COMMAND
+     - WO
+     - 
+     - [0] START, [1] ABORT, [2] SWAP, [3] CLEAR_SUMS; reads 0
+   * - 0x014
+     - STATUS
+     - RO
+     - 0
+     - [0] BUSY, [1] SWAP_PENDING, [2] SINGULAR, [3] ABORTED, [4] SATURATED,
+       [11:8] PHASE
+   * - 0x018
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] DONE, [1] ERROR
+   * - 0x01C
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [0] DONE, [1] ERROR
+   * - 0x020
+     - ADAPT_CYCLES
+     - RO
+     - 0
+     - [15:0] capture end to swap of the last adaptation that swapped,
+       saturating at 65,535
+   * - 0x040 + 4i
+     - SHADOW[i], i < K
+     - RW
+     - identity
+     - [13:0] shadow coefficient i, Q2.11; reads sign-extended
+   * - 0x080 + 4i
+     - ACTIVE[i], i < K
+     - RO
+     - identity
+     - [13:0] active coefficient i, Q2.11; reads sign-extended
+   * - 0x400 + 8n
+     - SUM_LO[n], n < K(K + 1)
+     - RW
+     - 
+     - [31:0] bits 31:0 of running sum n
+   * - 0x404 + 8n
+     - SUM_HI[n], n < K(K + 1)
+     - RW
+     - 
+     - [7:0] bits 39:32 of running sum n; reads sign-extended
+
+The identity set has coefficient 0 at 2,048 (1.0) and all others at 0.
+Coefficient i multiplies basis term i, where i = f x ``MEMORY_DEPTH`` + t for
+basis function f (0 for x, 1 for x|x|, 2 for x^3) at tap t (0 for the current
+sample, t for the sample t places earlier).
+
+Running sum n is row n / (K + 1), column n mod (K + 1) of the augmented
+matrix [R | r]. A write to SUM_LO[n] only stores the low word in a staging
+register. A write to SUM_HI[n] writes the high byte and the staged low word to
+sum n in one step. Running sums have no reset value.
+
+PHASE reads 0 idle, 1 capture, 2 correlation passes, 3 solver load,
+4 triangularization, 5 back-substitution, 6 update, 7 waiting for the swap,
+8 clearing the running sums.
+
+Commands
+--------
+
+A write to COMMAND sets exactly one bit. A write with more than one bit set is
+refused, and a write of 0 has no effect.
+
+START
+  Copies CONFIG, GAIN and DELAY into working registers and starts an
+  adaptation: BATCH + 1 captures, each followed by K correlation passes, then
+  the solve, the update and the swap. Clears SINGULAR, ABORTED and SATURATED.
+  With ACCUMULATE_ONLY set, the adaptation ends after the last pass.
+ABORT
+  Stops a running adaptation before its update step. The sums of completed
+  passes stay in the running-sum memory, the coefficients are kept, and
+  ABORTED and ERROR are set. Once the update has begun, ABORT has no effect and
+  the adaptation completes.
+SWAP
+  Requests a swap of the shadow bank into the active bank at the next frame
+  boundary. SWAP_PENDING is set until the swap. After an APB-requested swap,
+  the solver's Q2.18 copy of the coefficients is reloaded from the new active
+  set with zero low bits.
+CLEAR_SUMS
+  Writes zero to every running sum. BUSY is set, with PHASE 8, for about
+  K(K + 1) cycles.
+
+An adaptation ends with DONE set in IRQ_STATUS when its swap has taken place
+(or after its last pass with ACCUMULATE_ONLY), and with ERROR set when it stops
+on a singular matrix or on ABORT. ADAPT_CYCLES is updated by every adaptation
+that swaps.
+
+Access rules
+------------
+
+A refused access completes with ``apb_pslverr`` and has no effect. Every case
+in which two requests meet on one register, memory or bank is listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Any access while the core is in reset or its reset status is crossing
+     - Refused
+   * - Unmapped address, or a write to an RO register
+     - Refused
+   * - Write to SHADOW while BUSY
+     - Refused, so the solver's update and APB never write the shadow bank
+       together
+   * - Write to SHADOW while SWAP_PENDING
+     - Refused, so the set that was committed with SWAP goes live unchanged.
+       A write in the cycle after the swap is accepted
+   * - SWAP while BUSY
+     - Refused
+   * - SWAP while SWAP_PENDING and idle
+     - Accepted; one swap takes place
+   * - START while BUSY
+     - Refused
+   * - START while SWAP_PENDING and idle
+     - Accepted; the pending swap takes place at the next boundary
+   * - ABORT while idle
+     - Accepted, no effect
+   * - CLEAR_SUMS while BUSY
+     - Refused
+   * - SUM_LO or SUM_HI, read or write, while BUSY
+     - Refused
+   * - CONFIG, GAIN or DELAY written while BUSY
+     - Accepted; the running adaptation keeps the values copied at its START
+   * - IRQ_STATUS cleared in the cycle in which the core sets the same bit
+     - The bit stays set
+   * - ACTIVE read during its swap
+     - One whole value, from before or after the swap; a read of several
+       coefficients can span a swap, so poll SWAP_PENDING first
+   * - Back-to-back accesses with no idle cycle
+     - All complete; the bridge inserts wait states until the previous
+       handshake has returned to zero

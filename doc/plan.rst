@@ -1,0 +1,528 @@
+Wight-DPD specification
+=======================
+
+Wight-DPD predistorts one laser lane of a four-lane analog radio-over-fiber
+transmitter. It passes two 10-bit input samples per core cycle through a memory
+polynomial of three basis functions (x, x|x| and x^3) over ``MEMORY_DEPTH``
+taps and sends two 10-bit samples per cycle to the DAC serializer. On command
+it captures a frame of input samples and feedback-ADC observations, correlates
+them, solves for a coefficient step by Givens rotations and applies the step at
+a frame boundary. The block is hardened flat on ASAP7 at 1.125 GHz with six
+SRAM macros.
+
+What you see at the ports and registers is given in the Wight-DPD interface
+document. This page gives the arithmetic, the pipeline, the timing of every
+step, the clocks and resets, and the physical plan. The Python reference model
+in model/ follows this page bit for bit.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``MEMORY_DEPTH``
+     - 3
+     - Taps per basis function
+   * - K
+     - 9
+     - Basis terms, 3 x ``MEMORY_DEPTH``
+   * - N
+     - 10
+     - Columns of the augmented matrix, K + 1
+   * - Frame
+     - 1,024 cycles
+     - 2,048 samples
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. Qm.n has m integer
+bits and n fraction bits besides the sign.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Bits
+   * - Input u, predistorter input x, output
+     - Q0.9
+     - 10
+   * - Basis terms
+     - Q0.11
+     - 12
+   * - Coefficients
+     - Q2.11
+     - 14
+   * - Observation y
+     - Q0.11
+     - 12
+   * - Gain g
+     - unsigned Q2.10
+     - 12
+   * - Error e
+     - Q2.11
+     - 14
+   * - Accumulators and running sums
+     - Q17.22
+     - 40
+   * - Workspace entries
+     - integer, scaled
+     - 20
+   * - Coefficient step dw
+     - Q3.16
+     - 20
+   * - Solver coefficient copy
+     - Q2.18
+     - 21
+
+Below, ``>>`` is an arithmetic shift right (floor), ``sat_n(v)`` clamps v to
+the range of an n-bit signed number, and every other operation is exact.
+"Rounded" always means ties toward plus infinity: add half an LSB, then shift
+right.
+
+Basis terms
+-----------
+
+``dpd_basis`` forms the three terms of one sample x (10-bit integer, value
+x / 512):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Integer formula
+     - Range
+   * - b0 = x
+     - x << 2
+     - -2,048 to 2,044
+   * - b1 = x abs(x)
+     - (x abs(x) + 64) >> 7
+     - -2,048 to 2,040
+   * - b2 = x^3
+     - (x^3 + 32,768) >> 16
+     - -2,048 to 2,036
+
+No term overflows 12 bits, including x = -512. The forward path and the
+correlator use the same module, so both round alike. The module has a latency
+of 4 cycles from its input register to its output register.
+
+Basis vector
+^^^^^^^^^^^^
+
+For sample n of a stream, term i = f x ``MEMORY_DEPTH`` + t of the basis
+vector is b_f(n - t). Samples are numbered in stream order, so sample 2c is
+lane 0 of cycle c and 2c + 1 is lane 1.
+
+Forward path
+------------
+
+Each output sample is
+
+  out(n) = sat_10((sum_i w_i phi_i(n) + 4,096) >> 13)
+
+where w_i is the active coefficient i (Q2.11) and phi_i(n) the basis vector
+(Q0.11). Each product is Q2.22, and the sum is exact before rounding. With the
+identity set (w_0 = 2,048, others 0) the output equals the input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F0
+     - Input register
+   * - F1, F2
+     - Exact square of abs(x)
+   * - F3
+     - x abs(x) rounded; square kept exact
+   * - F3, F4
+     - Cube as square times x, rounding constant added as one more partial
+       product
+   * - F5
+     - Aligned basis terms of both lanes, tap registers
+   * - F6 to F9
+     - 2 x K products of 12 x 14 bits merged with the two adder trees as
+       carry-save trees, final carry-propagate add
+   * - F10
+     - Round and saturate
+   * - F11
+     - Output register
+
+The forward latency from input register to output register is 11 cycles,
+against a limit of 13. The tap registers of F5 hold one cycle of basis terms
+for both lanes, which gives taps 0 to 2 of both lanes. Long paths are cut by
+pipeline registers, never by multicycle paths.
+
+Coefficient banks and swap
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The active bank feeds the multipliers of F6 directly. The shadow bank is
+written by APB or by the solver's update. A swap request sets SWAP_PENDING,
+which is held until the next frame boundary. At the clock edge that ends frame
+cycle 1,023 the active bank loads the whole shadow bank, and SWAP_PENDING
+clears. The load needs SWAP_PENDING set in that cycle, so a request made in
+frame cycle 1,023 waits for the following boundary. The first products formed with the new set are those of the pair that
+is in F6 in frame cycle 0, which was in the input register in frame cycle
+1,018. After reset both banks hold the identity set.
+
+Frame counter
+^^^^^^^^^^^^^
+
+A 10-bit counter counts ``clk`` cycles from the end of the core reset. It is 0
+in frame cycle 0, the first cycle after reset, and wraps from 1,023 to 0. A
+frame boundary is the start of a cycle in which the counter is 0.
+
+Capture
+-------
+
+An adaptation's capture starts at the first frame boundary after the capture
+unit is started. Let frame cycle c count from that boundary (c = 0 at the
+boundary, and on past 1,023).
+
+* Input word a (0 to 511) holds the input pairs in the input register in
+  cycles 2a and 2a + 1.
+* Observation word a holds the observation pairs in the observation input
+  register in cycles 2a + D and 2a + D + 1, where D = 8 x COARSE + FINE.
+
+The observation input register takes ``obs_in`` at every clock edge, like the
+sample input register, so an observation driven in cycle c is held in cycle
+c + 1. FINE delays the start of observation packing by FINE cycles, and COARSE
+offsets the observation write address by 4 x COARSE words, so the packed words
+0 to 4 x COARSE - 1 are dropped. No delay line is used, and D covers 0 to 511
+exactly.
+
+Word layout, with samples s0 to s3 in stream order (lane 0 and 1 of the first
+cycle, then of the second):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Word
+     - Bits
+   * - C0 (words 0 to 255), C1 (words 256 to 511)
+     - input
+     - [9:0] s0, [19:10] s1, [29:20] s2, [39:30] s3, [63:40] zero
+   * - C2 (words 0 to 255), C3 (words 256 to 511)
+     - observation
+     - [11:0] s0, [23:12] s1, [35:24] s2, [47:36] s3, [63:48] zero
+
+Word a is at row a mod 256 of the first (a < 256) or second memory of its
+pair. The capture ends in cycle D + 1,024 (after the last observation pair was
+held in the observation input register), and the capture-to-swap count starts there. The
+buses run from the south edge to the macros through two pipeline registers.
+
+Correlation
+-----------
+
+A pass replays the capture at one sample per cycle, samples n = 0 to 2,047,
+with u(n) from the input words and y(n) from the observation words at the same
+position. It regenerates the basis vector with ``dpd_basis`` and its own tap
+line and forms the error
+
+  e(n) = sat_14(((u(n) << 12) - g y(n) + 512) >> 10)
+
+where g y(n) is the exact product of the 12-bit unsigned gain and the 12-bit
+observation (both integers). Pass i (the row) then accumulates, for
+n = ``MEMORY_DEPTH`` - 1 to 2,047 (2,046 samples at depth 3):
+
+  acc_j += phi_i(n) phi_j(n) for j < K, and acc_K += phi_i(n) e(n)
+
+Each addition saturates to 40 bits (sat_40 after every add), so a saturated
+sum stays at its limit or moves back from it. The products are exact
+(Q0.22 and Q2.22, both with 22 fraction bits). The K + 1 accumulators start
+from zero in the first capture of an adaptation unless KEEP is set, and from
+the stored running sums otherwise. At the end of the pass the sums are written
+to running sums i x N to i x N + K. K passes make the full augmented matrix
+[R | r]. SATURATED is set when any addition of the adaptation was clamped.
+
+The accumulator uses a parallel-prefix adder, with saturation decided from the
+operand and sum signs, and closes in one cycle.
+
+Solver
+------
+
+The solver runs after the last pass of the last capture. All steps are
+integer operations on the values in the running-sum and workspace memories.
+Write A[i][j] for the workspace entry of row i and column j (address
+16 i + j, in bits [19:0] of the word).
+
+Load and normalize
+^^^^^^^^^^^^^^^^^^
+
+The loader reads the K x N running sums S[i][j] twice. In the first read it
+forms m = OR over all entries of (S xor (S >> 39)), and L, the bit length of m
+(0 for m = 0). The shift is sh = L - 16. In the second read it writes
+
+  A[i][j] = (S[i][j] + 2^(sh - 1)) >> sh for sh > 0, and S[i][j] << -sh
+  otherwise.
+
+Every entry then lies within plus or minus 2^16, which leaves three bits of
+headroom in 20 bits for the column norms (at most 3 times the largest entry)
+and the CORDIC gain of 1.647. One shift for R and r leaves the solution
+unchanged.
+
+Triangularization
+^^^^^^^^^^^^^^^^^
+
+For each pivot column j = 0 to K - 2, row j is the pivot row P, held in
+registers as P[c] = A[j][c] for c = j to N - 1. For each row i = j + 1 to
+K - 1, in order, B[c] = A[i][c] is rotated against P:
+
+1. If P[j] < 0, negate every P[c] and B[c].
+2. For t = 0 to 17: let s = +1 if B[j] >= 0, else -1, taken from the
+   vectoring column before the step. Then for every column c at once:
+   P'[c] = P[c] + s (B[c] >> t) and B'[c] = B[c] - s (P[c] >> t).
+3. Apply the gain correction to every P[c] and B[c].
+4. Write B[j + 1] to B[N - 1] back to row i. B[j] is dropped (taken as 0).
+
+After the last row, P is written back to row j. Then, if A[K - 1][K - 1] < 0,
+row K - 1 is negated. Every pivot p_i = A[i][i] is then at least 0.
+
+The gain correction multiplies by 1 / 1.6467602581 with seven signed shifts:
+
+  gc(v) = (v >> 1) + (v >> 3) - (v >> 6) - (v >> 9) - (v >> 12) + (v >> 14)
+  + (v >> 16)
+
+whose constant is within 1.1e-6 of the exact one. The sum is exact in any
+order.
+
+Three CORDIC cells do the work. The vectoring cell takes column j and decides s
+at each step, and the two rotating cells take two more columns in lock step. The
+vectoring cell stores its 18 decisions and the negation, and then rotates like
+the others, so that each round of 18 micro-rotations and the correction
+rotates three columns. A rotation of row i against pivot j takes
+ceil((N - j) / 3) rounds, 105 rounds in all at depth 3. The grouping changes
+no result.
+
+Singular test
+^^^^^^^^^^^^^
+
+The matrix is singular when p_0 = 0, or when any pivot has
+p_i x 2^SINGULAR_SHIFT < p_0, with SINGULAR_SHIFT = 14. The solve then stops,
+SINGULAR and ERROR are set, and the coefficients are kept. Constant, all-zero
+and single-tone captures trip the test.
+
+Back-substitution
+^^^^^^^^^^^^^^^^^
+
+For i = K - 1 down to 0:
+
+  num_i = A[i][K] - sum over j > i of prod(A[i][j], d_j)
+
+  d_i = sign(num_i) x min(floor(abs(num_i) x 2^16 / p_i), 2^19 - 1)
+
+d_i is the step dw_i in Q3.16. The quotient comes from the shared restoring
+divider, one quotient bit a cycle. ``prod(a, d)`` is formed by a CORDIC cell in
+linear mode, with a the 20-bit entry and d the 20-bit step:
+
+1. y = 0, z = d.
+2. For t = 0 to 17, with e = t - 2: let s = +1 if z >= 0, else -1. Then
+   y = y + s (a << 2) for e = -2, y + s (a << 1) for e = -1, and
+   y + s (a >> e) otherwise; z = z - s 2^(16 - e).
+3. prod = y.
+
+y never leaves 24 bits and num_i never leaves 26 bits, so no step saturates
+before the divider.
+
+Update
+^^^^^^
+
+The solver keeps a Q2.18 copy c_i of each coefficient. For each i:
+
+  c_i = sat_21(c_i + ((d_i << 2) >> k))
+
+  shadow_i = sat_14((c_i + 64) >> 7)
+
+where k is STEP_SHIFT. The rounded value is written to the shadow bank, and
+the swap is requested only after the last coefficient is written. Saturating
+again after the rounding keeps a copy near +4 from wrapping to -4. After reset,
+and after each swap that APB requested, c_i is the active coefficient shifted
+left by 7.
+
+Adaptation sequence and timing
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles at depth 3
+   * - Wait for the frame boundary, capture
+     - D + 1,024 after the boundary
+   * - K passes
+     - K x T_PASS
+   * - Load and normalize
+     - T_LOAD
+   * - Triangularization
+     - T_TRI
+   * - Back-substitution and update
+     - T_BACK
+   * - Wait for the frame boundary
+     - 0 to 1,023
+
+Each step has a fixed length that does not depend on the data. The sequencer
+counts ADAPT_CYCLES from the end of the last capture (its cycle D + 1,024) to
+the frame boundary at which the new set becomes active. The lengths are set in
+the RTL and used by the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Cycles
+   * - T_PASS
+     - 2,072
+   * - T_LOAD
+     - to be fixed by the RTL, at most 300
+   * - T_TRI
+     - to be fixed by the RTL, at most 3,000
+   * - T_BACK
+     - to be fixed by the RTL, at most 700
+
+The limit is 25,000 cycles from capture end to swap. At depth 3 the passes
+take 18,648 cycles and the last frame wait at most 1,023, which leaves the
+solver up to 5,329 cycles; the plan allows it 4,000.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 888.9 ps
+     - Everything but the APB bridge
+   * - ``pclk``
+     - 5.0 ns, asynchronous
+     - APB bridge, its synchronizers and ``apb_irq``
+
+Both resets are asynchronous at the pins and are synchronized into their own
+domain by two flip-flops (``dpd_reset_sync``). Every other flip-flop has a
+synchronous reset or none, because the kit's scan flip-flops have no
+asynchronous reset. Every clock-gate enable includes its domain's synchronized
+reset, so gated registers are reset too.
+
+The minimum low time of ``rst_n`` is 32 ``clk`` cycles. It covers the two
+synchronizer stages, the clock gates' latches, the flush of the forward pipeline
+(the input register is reset and 11 stages fill with zeros behind it), and
+more than two ``pclk`` cycles for the reset status to reach the APB bridge. The
+minimum low time of ``presetn`` is 4 ``pclk`` cycles.
+
+Register access crosses by a four-phase request and acknowledge handshake
+through two-flip-flop synchronizers (``dpd_sync``). Address, write data and read
+data are held stable while they cross and take no reset in either domain, so a
+reset never changes a value while it crosses. The bridge inserts wait states
+until the previous handshake has returned to zero. The core's reset status and
+``apb_irq`` cross through synchronizers too. Each crossing has a bounded
+``set_max_delay`` with the hold check false; no clock groups are used.
+
+Clock gating and scan
+---------------------
+
+ICGs (``ICGx1_ASAP7_75t_R``, test enable from ``scan_en``) gate the
+coefficient banks, the capture unit, the correlator, the solver and the
+register file. The forward pipeline runs ungated. Scan is full: eight chains in
+the ``clk`` domain, balanced to within one flip-flop, and one chain of the
+``pclk`` domain's flip-flops alone, stitched by placement. The scan ports are
+declared in the RTL.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Use
+   * - C0, C1
+     - fakeram_256x64
+     - 256 x 64
+     - Captured inputs
+   * - C2, C3
+     - fakeram_256x64
+     - 256 x 64
+     - Captured observations
+   * - S
+     - fakeram7_128x64
+     - 128 x 64
+     - Running sums, K x N words of 40 bits
+   * - W
+     - fakeram7_256x32
+     - 256 x 32
+     - Solver workspace, one 20-bit entry a word
+
+Each macro sits behind a ``dpd_sram_*`` wrapper that registers its output. Read
+data is valid two cycles after the cycle that presents the address. Writes and
+reads are never mixed on one address in one cycle.
+
+Unit boundaries
+---------------
+
+All unit signals are in the ``clk`` domain unless marked. ``rst_n`` below is
+the synchronized core reset (active low, synchronous).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Inputs
+     - Outputs
+   * - ``dpd_forward``
+     - ``sample_in``, ``shadow_we``, ``shadow_index[3:0]``,
+       ``shadow_data[13:0]``, ``swap_request``
+     - ``dac_out``, ``sample_q[19:0]`` (input register), ``frame_count[9:0]``,
+       ``swap_pending``, ``swap_done`` (high in frame cycle 0 after a swap),
+       ``shadow_coef``, ``active_coef`` (14 x K bits, coefficient i in bits
+       14i + 13 to 14i)
+   * - ``dpd_capture``
+     - ``sample_q``, ``obs_in``, ``frame_count``, ``start``, ``delay[8:0]``
+     - ``busy``, ``done`` (high in cycle D + 1,024), write ports of C0 to C3
+   * - ``dpd_correlator``
+     - ``pass_start``, ``pass_row[3:0]``, ``pass_load``, ``gain[11:0]``,
+       ``clear_start``, ``abort``, read data of C0 to C3 and S
+     - ``pass_done``, ``clear_done``, ``saturated``, read ports of C0 to C3,
+       port of S
+   * - ``dpd_solver``
+     - ``start``, ``abort``, ``step_shift[2:0]``, ``active_coef``, ``reload``,
+       read data of S and W
+     - ``done``, ``singular``, ``phase[1:0]``, ``shadow_we``,
+       ``shadow_index``, ``shadow_data``, ``swap_request``, read port of S,
+       port of W
+   * - ``dpd_sequencer``
+     - commands, CONFIG, GAIN and DELAY, the units' done and status signals,
+       ``swap_done``
+     - working copies of the settings, unit starts, ``busy``, ``phase[3:0]``,
+       flags, ``event_done``, ``event_error``, ``adapt_cycles[15:0]``, owner of
+       S
+   * - ``dpd_regs``
+     - crossing request (``pclk`` side, asynchronous), held address, write
+       flag and write data, status
+     - acknowledge, held read data and error, ``core_ready``, ``irq``,
+       settings, command pulses, APB shadow writes, APB port of S
+   * - ``dpd_apb_bridge`` (``pclk``)
+     - APB, acknowledge, held read data and error, ``core_ready`` and
+       ``irq`` (``clk`` side, asynchronous)
+     - APB responses, request, held address, write flag and write data,
+       ``apb_irq``
+
+The top level ``wight_dpd`` holds the units, the six SRAM wrappers, the two
+reset synchronizers and the port multiplexers of the shared memories. C0 to C3
+belong to the capture unit while it is busy and to the correlator otherwise. S
+belongs to the correlator during passes and clears, to the solver during its
+load, and to the register file when the sequencer is idle.
+
+Floorplan and power grid
+------------------------
+
+See the sections written with the flow.
