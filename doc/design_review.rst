@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by readers who had no part in
+it. Each finding below was worked through as a concrete case and the plan was
+corrected. The table gives the failing case, its severity, the fix and the
+test or run that covers it. Bench runs are named by their ``+test`` argument.
+A second set of cases (R2-1 to R2-5) came from a later reading of the plan and
+the requirements; the design was changed where they held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A delay line on the observations with a coarse address offset gave
+       D = 8c - f, so coarse 5, fine 5 paired u(n) with the observation of 10
+       cycles earlier, and 505 to 511 could not be set.
+     - blocks a requirement
+     - No delay line. FINE delays the start of observation packing, so word a
+       holds cycles 2a + D and 2a + D + 1 with D = 8c + f over 0 to 511.
+     - ``align`` at D = 0, 45 (fine 5) and 511 against the model
+   * - DR-2
+     - Rounding w + 2^-k dw to Q2.11 froze the coefficients whenever
+       abs(dw) < 2^(k - 12), 0.031 at k = 7.
+     - likely miss
+     - The solver keeps Q2.18 copies, adds the step at that precision, writes
+       the rounded copy to the shadow bank and reloads the copy after an
+       APB-written set is swapped in.
+     - ``adapt``: repeated adaptations at k = 7 with steps below one Q2.11 LSB
+   * - DR-3
+     - The second of two back-to-back APB writes met the acknowledge of the
+       first still high and was refused.
+     - likely miss
+     - The bridge inserts wait states until the previous handshake has
+       returned to zero. Only an access during a core reset is refused.
+     - ``apb``: nine back-to-back shadow writes, then read back
+   * - DR-4
+     - A constant or single-tone capture left pivots of a few LSB, so an exact
+       zero test never fired and the null-space part of dw drove the
+       coefficients to saturation.
+     - likely miss
+     - A pivot below p_0 x 2^-14 marks the matrix singular. The model uses the
+       same rule.
+     - ``errors``: constant and single-tone captures flag SINGULAR and keep the
+       coefficients
+   * - DR-5
+     - With synchronous resets behind clock gates, the active bank got no edge
+       in reset and kept its random start state.
+     - likely miss
+     - Every clock-gate enable includes the synchronized reset, and the
+       minimum reset length allows for the gate's latch.
+     - Gate simulation from random and all-ones starts, the four-state Icarus
+       run, and the identity output after reset in ``resets``
+   * - DR-6
+     - With ``scan_en`` held at 1, OpenSTA passes no edge through an ICG, so
+       the flow repaired no shift-mode hold into gated registers.
+     - likely miss
+     - The flow's constraints leave ``scan_en`` free. Only the sign-off modes
+       hold it by case analysis.
+     - Sign-off timing in mode shift, hold at FF
+   * - DR-7
+     - A core reset after the acknowledge cleared the read-data register
+       before the bridge sampled it, so the read returned the reset value
+       with no error.
+     - likely miss
+     - The held address, write data and read data registers take no reset.
+       A read cut by a core reset returns the value read before it.
+     - ``resets``: a core reset in each cycle of an APB read and write
+   * - DR-8
+     - An APB swap accepted during the solver's update could meet a frame
+       boundary between two coefficient writes and put a mixed set live.
+     - likely miss
+     - APB swaps, shadow writes and running-sum accesses are refused while an
+       adaptation runs. The solver requests its swap after its last write.
+     - ``apb``: a swap refused during an adaptation; ``workload``: outputs
+       match the model across the solver's swap
+   * - DR-9
+     - A batch of 16 captures from zero peaks at 130,944, below the
+       accumulator limit of 2^17, so saturation could never be exercised.
+     - likely miss
+     - APB reads and writes the running sums while idle, and KEEP starts a
+       batch from the stored sums.
+     - ``errors``: seeded sums near both limits saturate within one capture
+   * - DR-10
+     - W against the west boundary with S abutting it left one pin edge
+       facing the boundary or the other macro's back.
+     - likely miss
+     - W (MY) and S (R0) face a shared channel of about 10 um that holds the
+       solver's memory interface.
+     - Placement and routing without pin-access errors; the floorplan check
+       of macro orientation
+   * - DR-11
+     - Back-substitution on the divider's adder took about 850 cycles.
+     - minor
+     - Products on the three CORDIC cells in linear mode and quotients on the
+       shared divider.
+     - ``adapt_cycles`` in every adaptation; the cell count by unit
+   * - DR-12
+     - The ``pclk`` domain holds far fewer flip-flops than a ``clk`` chain,
+       so nine chains could not all be balanced.
+     - minor
+     - Eight ``clk`` chains balanced to within one flip-flop, and a ninth
+       holding the ``pclk`` domain alone.
+     - The chain check and the scan shift simulation
+   * - DR-13
+     - Taps add 0.6 to 0.8 points of utilization, which put the first outline
+       at about 56%.
+     - minor
+     - Utilization counts tap cells. The outline is fixed at RTL freeze from
+       the placed area.
+     - The utilization check on the placed design
+   * - R2-1
+     - In mode shift ``scan_en`` is held at 1, so no sign-off mode times the
+       chain links between registers behind clock gates, and a hold miss
+       after routing would pass.
+     - likely miss
+     - A project script times mode shift on the final parasitics at SS and FF
+       with ``scan_en`` free, and fails on any setup or hold miss or an
+       unclocked scan flip-flop.
+     - The shift timing script in ``make signoff`` (not built yet)
+   * - R2-2
+     - A Q2.18 copy saturated at 1,048,575 rounds to 8,192, which wraps to
+       -4.0 in 14 bits.
+     - likely miss
+     - The rounded value saturates again to Q2.11, in the specification and
+       the model.
+     - ``errors``: a seeded solve drives a copy to its positive limit
+   * - R2-3
+     - An all-zero capture makes every pivot 0, and 0 < 2^-14 x 0 is false,
+       so the solve divided 0 by 0.
+     - likely miss
+     - The matrix is also singular when p_0 = 0.
+     - ``errors``: an all-zero capture flags SINGULAR
+   * - R2-4
+     - A GAIN write after pass 3 made elements 0 to 2 of r use the old gain
+       and the rest the new one.
+     - likely miss
+     - START copies step shift, gain, delay, batch length, KEEP and
+       ACCUMULATE_ONLY into working registers. Later writes apply to the next
+       adaptation.
+     - ``apb``: GAIN, CONFIG and DELAY written in mid-adaptation
+   * - R2-5
+     - Shadow writes after an APB swap request were accepted until the
+       boundary, so the active bank could load a mixed set.
+     - likely miss
+     - Shadow writes are refused while a swap is pending, and STATUS shows
+       SWAP_PENDING.
+     - ``forward``: a shadow write just before and just after the boundary

@@ -1,0 +1,944 @@
+// Wight-DPD top-level testbench
+
+`timescale 1ns/1ps
+
+module wight_dpd_tb;
+
+  localparam int K = 9;
+  localparam int FRAME = 1024;
+  localparam int LATENCY = 11;
+  localparam int MAX_CYCLES = 1 << 18;
+  localparam int MAX_OPS = 1 << 14;
+  localparam int POLL_LIMIT = 100000;
+  localparam int TIMED_SLACK = 200;
+  localparam int SCRIPT_TAIL = 2000;
+  localparam int APB_WAIT_LIMIT = 2000;
+  localparam int RESET_CLK_MIN = 32;
+  localparam int RESET_PCLK_MIN = 4;
+  localparam int IMPULSE_CYCLE = 24;
+  localparam real PCLK_PERIOD = 5.0;
+
+  // Register map
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONFIG = 12'h004;
+  localparam logic [11:0] GAIN = 12'h008;
+  localparam logic [11:0] DELAY = 12'h00C;
+  localparam logic [11:0] COMMAND = 12'h010;
+  localparam logic [11:0] STATUS = 12'h014;
+  localparam logic [11:0] IRQ_STATUS = 12'h018;
+  localparam logic [11:0] IRQ_ENABLE = 12'h01C;
+  localparam logic [11:0] ADAPT_CYCLES = 12'h020;
+  localparam logic [11:0] SHADOW = 12'h040;
+  localparam logic [11:0] ACTIVE = 12'h080;
+  localparam logic [11:0] SUM = 12'h400;
+
+  localparam logic [31:0] ID_VALUE = 32'h5744_0103;
+  localparam logic [31:0] CMD_START = 32'h1;
+  localparam logic [31:0] CMD_ABORT = 32'h2;
+  localparam logic [31:0] CMD_SWAP = 32'h4;
+  localparam logic [31:0] CMD_CLEAR_SUMS = 32'h8;
+  localparam logic [14*K-1:0] IDENTITY = {{(14*K-14){1'b0}}, 14'd2048};
+
+  // Design ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [19:0] sample_in = '0;
+  logic [23:0] obs_in = '0;
+  wire  [19:0] dac_out;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  wire         apb_irq;
+  logic        scan_en = 1'b0;
+  logic [8:0]  scan_in = '0;
+  wire  [8:0]  scan_out;
+
+  wight_dpd dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .sample_in   (sample_in),
+    .dac_out     (dac_out),
+    .obs_in      (obs_in),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .apb_irq     (apb_irq),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Clocks
+  real period_ns = 0.8889;
+  real clk_high_ns = 0.444;
+  real clk_low_ns = 0.445;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk_low_ns = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0 - clk_high_ns;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // Start pclk at an odd phase so that its edges drift against clk.
+  initial begin
+    #1.737;
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD / 2.0);
+    end
+  end
+
+  // Bench state
+  string  test_name = "";
+  int     frame = -2;
+  longint core_cycles = 0;
+  longint watchdog_limit = 400000;
+  int     core_resets = 0;
+  bit     file_mode = 1'b0;
+  logic [31:0] stim_seed = 32'h2545_F491;
+  logic [31:0] seq_seed = 32'h9E37_79B9;
+
+  // Frame cycle 0 is the cycle after the first edge that samples rst_n high.
+  always @(posedge clk) begin
+    frame <= rst_n ? frame + 1 : -2;
+    core_cycles <= core_cycles + 1;
+  end
+
+  always @(negedge rst_n) core_resets <= core_resets + 1;
+
+  always @(posedge clk) begin
+    if (core_cycles > watchdog_limit) begin
+      $display("BENCH FAIL watchdog after %0d core cycles (frame cycle %0d)", core_cycles, frame);
+      $finish;
+    end
+  end
+
+  // Hold the calling process after $finish, since Verilator lets it run on to its next wait.
+  task automatic bench_fail(input string reason);
+    $display("BENCH FAIL %s", reason);
+    $finish;
+    forever #1000;
+  endtask
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic logic [31:0] sext14(input logic [13:0] value);
+    return {{18{value[13]}}, value};
+  endfunction
+
+  // Forward reference
+  function automatic int basis_term(input int f, input int x);
+    int magnitude;
+    magnitude = (x < 0) ? -x : x;
+    if (f == 0) return x * 4;
+    if (f == 1) return (x * magnitude + 64) >>> 7;
+    return (x * x * x + 32768) >>> 16;
+  endfunction
+
+  function automatic logic [9:0] forward_sample(input logic [14*K-1:0] set, input int x0, input int x1,
+                                                input int x2);
+    longint sum;
+    int history [0:2];
+    int coefficient;
+    history[0] = x0;
+    history[1] = x1;
+    history[2] = x2;
+    sum = 0;
+    for (int f = 0; f < 3; f++) begin
+      for (int t = 0; t < 3; t++) begin
+        coefficient = int'($signed(set[14*(3*f+t) +: 14]));
+        sum += longint'(coefficient) * longint'(basis_term(f, history[t]));
+      end
+    end
+    sum = (sum + 4096) >>> 13;
+    if (sum > 511) sum = 511;
+    if (sum < -512) sum = -512;
+    return sum[9:0];
+  endfunction
+
+  function automatic int lane(input logic [19:0] pair, input int index);
+    return index == 0 ? int'($signed(pair[9:0])) : int'($signed(pair[19:10]));
+  endfunction
+
+  // Directed model state
+  logic [19:0]     held_ring [0:15];
+  logic [14*K-1:0] set_ring [0:15];
+  logic [14*K-1:0] model_active = IDENTITY;
+  logic [14*K-1:0] model_shadow = IDENTITY;
+  bit              model_pending = 1'b0;
+  logic [19:0]     last_driven = '0;
+  int              impulse_output = -1;
+  int              worst_latency = -1;
+  int              model_swaps = 0;
+
+  function automatic logic [19:0] model_output(input int c);
+    logic [19:0] current;
+    logic [19:0] previous;
+    logic [14*K-1:0] set;
+    logic [9:0] lane0;
+    logic [9:0] lane1;
+    current = (c >= LATENCY) ? held_ring[(c - LATENCY) & 15] : 20'd0;
+    previous = (c >= LATENCY + 1) ? held_ring[(c - LATENCY - 1) & 15] : 20'd0;
+    set = (c >= 5) ? set_ring[(c - 5) & 15] : IDENTITY;
+    lane0 = forward_sample(set, lane(current, 0), lane(previous, 1), lane(previous, 0));
+    lane1 = forward_sample(set, lane(current, 1), lane(current, 0), lane(previous, 1));
+    return {lane1, lane0};
+  endfunction
+
+  function automatic logic [9:0] random_sample(input logic [31:0] value);
+    case (value[2:0])
+      3'd0: return 10'h200;
+      3'd1: return 10'h1FF;
+      default: return value[12:3];
+    endcase
+  endfunction
+
+  // File vectors
+  logic [32:0]  meta_mem [0:3];
+  logic [44:0]  stim_mem [0:MAX_CYCLES-1];
+  logic [20:0]  expect_mem [0:MAX_CYCLES-1];
+  logic [116:0] script_mem [0:MAX_OPS-1];
+  int run_cycles = 0;
+  int script_ops = 0;
+  int checked_samples = 0;
+  int checked_cycles = 0;
+  int first_input = -1;
+  int first_output = -1;
+
+  // Drive and check once per core cycle
+  always @(negedge clk) begin
+    if (frame < 0) begin
+      stim_seed = xorshift(stim_seed);
+      sample_in = stim_seed[19:0];
+      obs_in = stim_seed[31:8];
+      model_active = IDENTITY;
+      model_shadow = IDENTITY;
+      model_pending = 1'b0;
+      impulse_output = -1;
+    end else if (file_mode) begin
+      file_cycle(frame);
+    end else begin
+      directed_cycle(frame);
+    end
+  end
+
+  task automatic file_cycle(input int c);
+    if (c >= run_cycles) begin
+      sample_in = '0;
+      obs_in = '0;
+      return;
+    end
+
+    // Check the output pair
+    if (dac_out !== expect_mem[c][19:0])
+      bench_fail($sformatf("dac_out at frame cycle %0d: expected %05h, got %05h", c, expect_mem[c][19:0],
+                           dac_out));
+    if (c > LATENCY) begin
+      checked_samples += 2;
+      checked_cycles += 1;
+    end
+    if (first_output < 0 && dac_out != 20'd0) first_output = c;
+
+    // Drive the next pair
+    {obs_in, sample_in} = stim_mem[c][43:0];
+    if (first_input < 0 && stim_mem[c][19:0] != 20'd0) first_input = c;
+  endtask
+
+  task automatic directed_cycle(input int c);
+    logic [19:0] expected;
+    logic [19:0] pair;
+
+    // Record the input register and the active set
+    held_ring[c & 15] = (c == 0) ? 20'd0 : last_driven;
+    if (c % FRAME == 0 && c > 0 && model_pending) begin
+      model_active = model_shadow;
+      model_pending = 1'b0;
+      model_swaps += 1;
+    end
+    set_ring[c & 15] = model_active;
+
+    // Check the output pair
+    expected = model_output(c);
+    if (dac_out !== expected)
+      bench_fail($sformatf("dac_out at frame cycle %0d after reset %0d: expected %05h, got %05h", c, core_resets,
+                           expected, dac_out));
+    if (impulse_output < 0 && dac_out != 20'd0) begin
+      impulse_output = c;
+      if (c - IMPULSE_CYCLE - 1 > worst_latency) worst_latency = c - IMPULSE_CYCLE - 1;
+    end
+
+    // Impulse after every core reset, then random traffic
+    stim_seed = xorshift(stim_seed);
+    if (c < IMPULSE_CYCLE) pair = '0;
+    else if (c == IMPULSE_CYCLE) pair = {10'h155, 10'h0AA};
+    else if (c < IMPULSE_CYCLE + 2 * LATENCY) pair = '0;
+    else pair = {random_sample(xorshift(stim_seed)), random_sample(stim_seed)};
+    sample_in = pair;
+    obs_in = stim_seed[31:8];
+    last_driven = pair;
+  endtask
+
+  // APB master
+  // Drive APB inputs a little after the pclk edge. Verilator turns nonblocking assignments in initial
+  // processes into blocking ones, which would race the design's flip-flops at the same edge.
+  localparam real APB_DRIVE_NS = 1.0;
+
+  task automatic apb_idle();
+    #(APB_DRIVE_NS);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // Start at a pclk edge and return at the completion edge, with the bus left in the access phase when hold
+  // is set so that the next transfer can follow with no idle cycle.
+  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit hold,
+                              output logic [31:0] rdata, output logic slverr, output bit aborted);
+    int waits;
+    aborted = 1'b0;
+    rdata = '0;
+    slverr = 1'b0;
+    if (presetn !== 1'b1) begin
+      aborted = 1'b1;
+      return;
+    end
+
+    // Setup phase
+    #(APB_DRIVE_NS);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = write ? wdata : 32'h0;
+    @(posedge pclk);
+
+    // Access phase, sampled mid-cycle
+    #(APB_DRIVE_NS);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(negedge pclk);
+      if (presetn !== 1'b1) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        aborted = 1'b1;
+        return;
+      end
+      if (apb_pready === 1'b1) break;
+      if (apb_pready !== 1'b0) bench_fail($sformatf("apb_pready unknown in an access to %03h", addr));
+      waits += 1;
+      if (waits > APB_WAIT_LIMIT)
+        bench_fail($sformatf("APB %s of %03h not ready after %0d pclk cycles", write ? "write" : "read", addr,
+                             waits));
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    if ($isunknown(slverr)) bench_fail($sformatf("apb_pslverr unknown in an access to %03h", addr));
+    if (!write && !slverr && $isunknown(rdata)) bench_fail($sformatf("apb_prdata unknown in a read of %03h", addr));
+
+    // Completion edge
+    @(posedge pclk);
+    if (!hold) apb_idle();
+  endtask
+
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr);
+    bit aborted;
+    int resets;
+    resets = core_resets;
+    @(posedge pclk);
+    apb_transfer(write, addr, wdata, 1'b0, rdata, slverr, aborted);
+    if (aborted) bench_fail($sformatf("APB access to %03h cut by presetn", addr));
+    if (!write || slverr || resets != core_resets) return;
+
+    // Follow accepted writes in the reference
+    if (addr >= SHADOW && addr < SHADOW + 4 * K) model_shadow[14*((addr - SHADOW) >> 2) +: 14] = wdata[13:0];
+    if (addr == COMMAND && wdata == CMD_SWAP) model_pending = 1'b1;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] wdata, input logic expect_err);
+    logic [31:0] rdata;
+    logic slverr;
+    reg_access(1'b1, addr, wdata, rdata, slverr);
+    if (slverr !== expect_err)
+      bench_fail($sformatf("write of %08h to %03h at frame cycle %0d: pslverr %0d, expected %0d", wdata, addr,
+                           frame, slverr, expect_err));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                            input logic expect_err);
+    logic [31:0] rdata;
+    logic slverr;
+    reg_access(1'b0, addr, 32'h0, rdata, slverr);
+    if (slverr !== expect_err)
+      bench_fail($sformatf("read of %03h at frame cycle %0d: pslverr %0d, expected %0d", addr, frame, slverr,
+                           expect_err));
+    if (!slverr && (rdata & mask) !== (expected & mask))
+      bench_fail($sformatf("read of %03h at frame cycle %0d: expected %08h mask %08h, got %08h", addr, frame,
+                           expected, mask, rdata));
+  endtask
+
+  task automatic wait_core_ready(input string what);
+    logic [31:0] rdata;
+    logic slverr;
+    for (int tries = 0; tries < 64; tries++) begin
+      reg_access(1'b0, ID, 32'h0, rdata, slverr);
+      if (!slverr) begin
+        if (rdata !== ID_VALUE) bench_fail($sformatf("ID after %s: expected %08h, got %08h", what, ID_VALUE, rdata));
+        return;
+      end
+    end
+    bench_fail($sformatf("every access refused for 64 reads after %s", what));
+  endtask
+
+  task automatic wait_irq(input logic level, input string what);
+    for (int cycles = 0; cycles < 32; cycles++) begin
+      @(negedge pclk);
+      if (apb_irq === level) return;
+    end
+    bench_fail($sformatf("apb_irq not %0d within 32 pclk cycles %s", level, what));
+  endtask
+
+  task automatic wait_frame_window();
+    while (frame < 0 || frame % FRAME < 64 || frame % FRAME > 600) @(posedge pclk);
+  endtask
+
+  task automatic wait_next_frame();
+    int target;
+    target = (frame / FRAME + 1) * FRAME + 16;
+    while (frame < target) @(posedge pclk);
+  endtask
+
+  task automatic core_reset(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Change presetn away from both pclk edges, since it is asynchronous.
+  task automatic apb_reset(input int length);
+    @(posedge pclk);
+    #1.0 presetn = 1'b0;
+    repeat (length) @(posedge pclk);
+    #1.0 presetn = 1'b1;
+  endtask
+
+  task automatic power_on_reset(input int clk_length, input int pclk_length);
+    fork
+      begin
+        repeat (clk_length) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (pclk_length) @(posedge pclk);
+        #1.0 presetn = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic check_reset_values(input string what);
+    reg_expect(ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0);
+    reg_expect(CONFIG, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    reg_expect(GAIN, 32'h400, 32'hFFFF_FFFF, 1'b0);
+    reg_expect(DELAY, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    reg_expect(COMMAND, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    reg_expect(STATUS, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    reg_expect(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    reg_expect(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    reg_expect(ADAPT_CYCLES, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    for (int i = 0; i < K; i++) begin
+      reg_expect(SHADOW + 4 * i, sext14(IDENTITY[14*i +: 14]), 32'hFFFF_FFFF, 1'b0);
+      reg_expect(ACTIVE + 4 * i, sext14(IDENTITY[14*i +: 14]), 32'hFFFF_FFFF, 1'b0);
+    end
+    if (apb_irq !== 1'b0) bench_fail($sformatf("apb_irq high after %s", what));
+    $display("resets: reset values correct after %s", what);
+  endtask
+
+  // Write a random set, swap it in at the next boundary and read it back.
+  task automatic swap_random_set(input bit full_scale);
+    logic [14*K-1:0] set;
+    for (int i = 0; i < K; i++) begin
+      seq_seed = xorshift(seq_seed);
+      if (full_scale) set[14*i +: 14] = seq_seed[13:0];
+      else if (i == 0) set[14*i +: 14] = 14'd1024 + 14'(seq_seed[10:0]);
+      else set[14*i +: 14] = 14'(seq_seed[9:0]) - 14'd512;
+    end
+    for (int i = 0; i < K; i++) reg_write(SHADOW + 4 * i, {18'h0, set[14*i +: 14]}, 1'b0);
+    for (int i = 0; i < K; i++) reg_expect(SHADOW + 4 * i, sext14(set[14*i +: 14]), 32'hFFFF_FFFF, 1'b0);
+    wait_frame_window();
+    reg_write(COMMAND, CMD_SWAP, 1'b0);
+    reg_expect(STATUS, 32'h2, 32'h2, 1'b0);
+    reg_write(SHADOW, 32'h0, 1'b1);
+    wait_next_frame();
+    reg_expect(STATUS, 32'h0, 32'h2, 1'b0);
+    for (int i = 0; i < K; i++) reg_expect(ACTIVE + 4 * i, sext14(set[14*i +: 14]), 32'hFFFF_FFFF, 1'b0);
+    $display("resets: frame cycle %0d, coefficient set swapped in", frame);
+  endtask
+
+  // Leave ERROR pending with an aborted adaptation.
+  task automatic raise_error_irq();
+    logic [31:0] rdata;
+    logic slverr;
+    reg_write(IRQ_ENABLE, 32'h3, 1'b0);
+    wait_frame_window();
+    reg_write(COMMAND, CMD_START, 1'b0);
+    reg_expect(STATUS, 32'h1, 32'h1, 1'b0);
+    reg_write(COMMAND, CMD_ABORT, 1'b0);
+    for (int tries = 0; tries < 16; tries++) begin
+      reg_access(1'b0, STATUS, 32'h0, rdata, slverr);
+      if (!slverr && !rdata[0]) break;
+    end
+    reg_expect(STATUS, 32'h8, 32'hF09, 1'b0);
+    reg_expect(IRQ_STATUS, 32'h2, 32'h3, 1'b0);
+    wait_irq(1'b1, "after ABORT");
+  endtask
+
+  // Directed resets run
+  task automatic run_resets();
+    logic [31:0] rdata;
+    logic slverr;
+    bit aborted;
+    longint start;
+    int read_cycles;
+    int transfer_pclk;
+    int accepted;
+    logic [31:0] value;
+    logic [31:0] previous;
+
+    watchdog_limit = 400000;
+    file_mode = 1'b0;
+
+    // Minimum reset of both domains from the start state
+    $display("resets: rst_n low %0d clk cycles, presetn low %0d pclk cycles from the start state", RESET_CLK_MIN,
+             RESET_PCLK_MIN);
+    power_on_reset(RESET_CLK_MIN, RESET_PCLK_MIN);
+    reg_access(1'b0, ID, 32'h0, rdata, slverr);
+    if (!slverr && rdata !== ID_VALUE) bench_fail($sformatf("first read of ID returned %08h", rdata));
+    $display("resets: first access after power-on reset: pslverr %0d", slverr);
+    wait_core_ready("power-on reset");
+    check_reset_values("power-on reset");
+
+    // Core reset alone in mid-traffic
+    swap_random_set(1'b0);
+    raise_error_irq();
+    reg_write(CONFIG, 32'h3F7, 1'b0);
+    reg_write(GAIN, 32'hABC, 1'b0);
+    reg_write(DELAY, 32'h1FF, 1'b0);
+    reg_write(SUM + 8 * 5, 32'hDEAD_BEEF, 1'b0);
+    reg_write(SUM + 8 * 5 + 4, 32'hA5, 1'b0);
+    reg_expect(SUM + 8 * 5, 32'hDEAD_BEEF, 32'hFFFF_FFFF, 1'b0);
+    reg_expect(SUM + 8 * 5 + 4, 32'hFFFF_FFA5, 32'hFFFF_FFFF, 1'b0);
+    $display("resets: frame cycle %0d, core reset alone in mid-traffic", frame);
+    fork
+      core_reset(120);
+      begin
+        repeat (10) @(posedge clk);
+        reg_expect(GAIN, 32'h0, 32'h0, 1'b1);
+        reg_write(GAIN, 32'h111, 1'b1);
+        reg_write(SHADOW + 4, 32'h123, 1'b1);
+      end
+    join
+    if (apb_irq !== 1'b0) bench_fail("apb_irq still high at the end of a core reset");
+    reg_access(1'b0, GAIN, 32'h0, rdata, slverr);
+    if (!slverr && rdata !== 32'h400) bench_fail($sformatf("first read of GAIN after core reset: %08h", rdata));
+    $display("resets: first access after core reset: pslverr %0d", slverr);
+    wait_core_ready("core reset");
+    check_reset_values("core reset");
+    reg_expect(SUM + 8 * 5, 32'hDEAD_BEEF, 32'hFFFF_FFFF, 1'b0);
+    reg_expect(SUM + 8 * 5 + 4, 32'hFFFF_FFA5, 32'hFFFF_FFFF, 1'b0);
+    $display("resets: running sums kept through core reset");
+
+    // APB reset alone in mid-traffic
+    swap_random_set(1'b1);
+    raise_error_irq();
+    reg_write(CONFIG, 32'h025, 1'b0);
+    $display("resets: frame cycle %0d, presetn alone in mid-traffic", frame);
+    apb_reset(RESET_PCLK_MIN);
+    if (apb_irq !== 1'b0) bench_fail("apb_irq still high at the end of presetn");
+    reg_expect(CONFIG, 32'h025, 32'hFFFF_FFFF, 1'b0);
+    $display("resets: first access after presetn accepted");
+    wait_irq(1'b1, "after presetn with ERROR pending");
+    reg_expect(IRQ_STATUS, 32'h2, 32'h3, 1'b0);
+    reg_write(IRQ_STATUS, 32'h2, 1'b0);
+    reg_expect(IRQ_STATUS, 32'h0, 32'h3, 1'b0);
+    wait_irq(1'b0, "after IRQ_STATUS cleared");
+    for (int i = 0; i < K; i++) reg_expect(ACTIVE + 4 * i, sext14(model_active[14*i +: 14]), 32'hFFFF_FFFF, 1'b0);
+
+    // Both resets at minimum length, core released first
+    swap_random_set(1'b0);
+    $display("resets: frame cycle %0d, both resets at minimum length in mid-traffic", frame);
+    fork
+      core_reset(RESET_CLK_MIN);
+      begin
+        repeat (3) @(posedge pclk);
+        apb_reset(RESET_PCLK_MIN);
+      end
+    join
+    reg_access(1'b0, ID, 32'h0, rdata, slverr);
+    if (!slverr && rdata !== ID_VALUE) bench_fail($sformatf("first read of ID after both resets: %08h", rdata));
+    $display("resets: first access after both resets: pslverr %0d", slverr);
+    wait_core_ready("both resets");
+    check_reset_values("both resets");
+
+    // Length of an undisturbed read
+    @(posedge pclk);
+    start = core_cycles;
+    apb_transfer(1'b0, ID, 32'h0, 1'b1, rdata, slverr, aborted);
+    read_cycles = int'(core_cycles - start);
+    apb_idle();
+    $display("resets: a read takes %0d core cycles from the setup edge", read_cycles);
+
+    // Core reset in each cycle of a read
+    value = 32'h2A5A;
+    accepted = 0;
+    for (int offset = 0; offset <= read_cycles + 2; offset++) begin
+      reg_write(SHADOW + 16, value, 1'b0);
+      @(posedge pclk);
+      fork
+        apb_transfer(1'b0, SHADOW + 16, 32'h0, 1'b0, rdata, slverr, aborted);
+        begin
+          repeat (offset) @(posedge clk);
+          core_reset(RESET_CLK_MIN);
+        end
+      join
+      if (!slverr && rdata !== sext14(value[13:0]))
+        bench_fail($sformatf("read cut by core reset %0d cycles in returned %08h without pslverr", offset, rdata));
+      if (!slverr) accepted += 1;
+      reg_access(1'b0, SHADOW + 16, 32'h0, rdata, slverr);
+      if (!slverr && rdata !== 32'h0)
+        bench_fail($sformatf("first read after core reset %0d cycles into a read returned %08h", offset, rdata));
+      wait_core_ready("core reset in a read");
+      reg_expect(SHADOW + 16, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    end
+    $display("resets: core reset in each of %0d cycles of a read, %0d completed before it", read_cycles + 3,
+             accepted);
+
+    // Core reset in each cycle of a write
+    accepted = 0;
+    for (int offset = 0; offset <= read_cycles + 2; offset++) begin
+      @(posedge pclk);
+      fork
+        apb_transfer(1'b1, SHADOW + 16, value, 1'b0, rdata, slverr, aborted);
+        begin
+          repeat (offset) @(posedge clk);
+          core_reset(RESET_CLK_MIN);
+        end
+      join
+      if (!slverr) accepted += 1;
+      reg_access(1'b1, SHADOW + 12, 32'h0777, rdata, slverr);
+      wait_core_ready("core reset in a write");
+      reg_expect(SHADOW + 12, slverr ? 32'h0 : 32'h0777, 32'hFFFF_FFFF, 1'b0);
+      reg_expect(SHADOW + 16, 32'h0, 32'hFFFF_FFFF, 1'b0);
+      reg_write(SHADOW + 12, 32'h0, 1'b0);
+    end
+    $display("resets: core reset in each of %0d cycles of a write, %0d completed before it", read_cycles + 3,
+             accepted);
+
+    // APB reset in each pclk cycle of a write, then a read
+    transfer_pclk = read_cycles * 889 / 5000 + 2;
+    previous = 32'h0;
+    reg_write(SHADOW + 8, previous, 1'b0);
+    for (int offset = 0; offset <= transfer_pclk; offset++) begin
+      value = {18'h0, 14'h1000 + 14'(offset * 37)};
+      @(posedge pclk);
+      fork
+        apb_transfer(1'b1, SHADOW + 8, value, 1'b0, rdata, slverr, aborted);
+        begin
+          repeat (offset) @(posedge pclk);
+          #1.0 presetn = 1'b0;
+          repeat (RESET_PCLK_MIN) @(posedge pclk);
+          #1.0 presetn = 1'b1;
+        end
+      join
+      reg_access(1'b0, SHADOW + 8, 32'h0, rdata, slverr);
+      if (slverr) bench_fail($sformatf("first read after presetn %0d cycles into a write refused", offset));
+      if (rdata !== sext14(previous[13:0]) && rdata !== sext14(value[13:0]))
+        bench_fail($sformatf("write cut by presetn %0d cycles in left SHADOW[2] at %08h", offset, rdata));
+      previous = rdata;
+    end
+    for (int offset = 0; offset <= transfer_pclk; offset++) begin
+      @(posedge pclk);
+      fork
+        apb_transfer(1'b0, ID, 32'h0, 1'b0, rdata, slverr, aborted);
+        begin
+          repeat (offset) @(posedge pclk);
+          #1.0 presetn = 1'b0;
+          repeat (RESET_PCLK_MIN) @(posedge pclk);
+          #1.0 presetn = 1'b1;
+        end
+      join
+      reg_access(1'b0, SHADOW + 8, 32'h0, rdata, slverr);
+      if (slverr || rdata !== previous)
+        bench_fail($sformatf("first read after presetn %0d cycles into a read: pslverr %0d, %08h, expected %08h",
+                             offset, slverr, rdata, previous));
+    end
+    $display("resets: presetn in each of %0d pclk cycles of a write and of a read", transfer_pclk + 1);
+
+    // Settle and report
+    wait_next_frame();
+    if (worst_latency < 0) bench_fail("no impulse reached dac_out");
+    $display("FIGURE forward_latency %0d", worst_latency);
+    $display("resets: %0d core resets, %0d swaps checked", core_resets, model_swaps);
+  endtask
+
+  // Vector files
+  task automatic open_check(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) bench_fail($sformatf("cannot open %s", path));
+    $fclose(fd);
+  endtask
+
+  task automatic load_case(input string dir);
+    open_check({dir, "meta.hex"});
+    open_check({dir, "stim.hex"});
+    open_check({dir, "expect.hex"});
+    open_check({dir, "apb.hex"});
+
+    // Read the run lengths
+    for (int i = 0; i < 4; i++) meta_mem[i] = 33'h1_0000_0000;
+    $readmemh({dir, "meta.hex"}, meta_mem);
+    for (int i = 0; i < 4; i++) if (meta_mem[i][32]) bench_fail($sformatf("%smeta.hex has fewer than 4 lines", dir));
+    run_cycles = int'(meta_mem[0][31:0]);
+    script_ops = int'(meta_mem[1][31:0]);
+    if (run_cycles < 2 * LATENCY || run_cycles >= MAX_CYCLES)
+      bench_fail($sformatf("%0d cycles in %smeta.hex is out of range", run_cycles, dir));
+    if (script_ops >= MAX_OPS - 1) bench_fail($sformatf("%0d APB operations is out of range", script_ops));
+
+    // Load with a sentinel bit so that short or long files are caught
+    for (int i = 0; i <= run_cycles; i++) begin
+      stim_mem[i] = {1'b1, 44'h0};
+      expect_mem[i] = {1'b1, 20'h0};
+    end
+    for (int i = 0; i <= script_ops + 1; i++) script_mem[i] = {1'b1, 116'h0};
+    $readmemh({dir, "stim.hex"}, stim_mem);
+    $readmemh({dir, "expect.hex"}, expect_mem);
+    $readmemh({dir, "apb.hex"}, script_mem);
+    if (stim_mem[run_cycles - 1][44] || !stim_mem[run_cycles][44])
+      bench_fail($sformatf("%sstim.hex does not hold %0d lines", dir, run_cycles));
+    if (expect_mem[run_cycles - 1][20] || !expect_mem[run_cycles][20])
+      bench_fail($sformatf("%sexpect.hex does not hold %0d lines", dir, run_cycles));
+    if (script_ops > 0 && script_mem[script_ops - 1][116])
+      bench_fail($sformatf("%sapb.hex has fewer than %0d lines", dir, script_ops));
+    if (!script_mem[script_ops + 1][116] || (!script_mem[script_ops][116] && script_mem[script_ops][83:80] != 4'd0))
+      bench_fail($sformatf("%sapb.hex has more than %0d operations", dir, script_ops));
+    $display("bench: %0d cycles, %0d APB operations, loop delay %0d, %0d swaps expected", run_cycles, script_ops,
+             meta_mem[2][31:0], meta_mem[3][31:0]);
+  endtask
+
+  // Script player
+  bit     script_done = 1'b0;
+  int     script_index = 0;
+  int     start_delays [0:15];
+  int     start_count = 0;
+  int     current_delay = 0;
+  int     worst_adapt = -1;
+
+  task automatic note_adapt_cycles(input logic [31:0] rdata);
+    int cycles;
+    bit aligned;
+    cycles = int'(rdata[15:0]);
+    if (cycles == 0 || cycles == 65535) return;
+    aligned = 1'b0;
+    for (int i = 0; i < start_count && i < 16; i++) if ((cycles + start_delays[i]) % FRAME == 0) aligned = 1'b1;
+    if (!aligned)
+      bench_fail($sformatf("ADAPT_CYCLES %0d does not end on a frame boundary for the loop delay of any START",
+                           cycles));
+    if (cycles > worst_adapt) worst_adapt = cycles;
+  endtask
+
+  task automatic note_write(input logic [11:0] addr, input logic [31:0] wdata);
+    if (addr == DELAY) current_delay = int'(wdata[8:0]);
+    if (addr != COMMAND) return;
+    case (wdata)
+      CMD_START: begin
+        if (start_count < 16) start_delays[start_count] = current_delay;
+        start_count += 1;
+        $display("bench: frame cycle %0d, START with loop delay %0d", frame, current_delay);
+      end
+      CMD_ABORT: $display("bench: frame cycle %0d, ABORT", frame);
+      CMD_SWAP: $display("bench: frame cycle %0d, SWAP", frame);
+      CMD_CLEAR_SUMS: $display("bench: frame cycle %0d, CLEAR_SUMS", frame);
+      default: ;
+    endcase
+  endtask
+
+  function automatic bit next_follows(input int index);
+    logic [115:0] entry;
+    entry = script_mem[index][115:0];
+    if (index >= script_ops) return 1'b0;
+    if (entry[83:80] == 4'd0 || entry[83:80] > 4'd3) return 1'b0;
+    return frame >= int'(entry[115:84]);
+  endfunction
+
+  task automatic play_script();
+    logic [115:0] entry;
+    int cycle;
+    int op;
+    logic expect_err;
+    bit timed;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] rdata;
+    logic slverr;
+    bit aborted;
+    int start;
+    int reads;
+
+    @(posedge pclk);
+    for (script_index = 0; script_index < script_ops; script_index++) begin
+      entry = script_mem[script_index][115:0];
+      cycle = int'(entry[115:84]);
+      op = int'(entry[83:80]);
+      expect_err = entry[76];
+      timed = entry[77];
+      addr = entry[75:64];
+      data = entry[63:32];
+      mask = entry[31:0];
+      if (op == 0) break;
+      if (cycle >= run_cycles) bench_fail($sformatf("APB operation %0d is set for cycle %0d, after the run", script_index,
+                                                    cycle));
+
+      // Start at the first pclk edge in or after the given cycle
+      while (frame < cycle) @(posedge pclk);
+      start = frame;
+      if (timed && start > cycle + TIMED_SLACK)
+        bench_fail($sformatf("timed APB operation %0d set for cycle %0d started in cycle %0d", script_index, cycle,
+                             start));
+
+      case (op)
+        1: begin
+          apb_transfer(1'b1, addr, data, 1'b1, rdata, slverr, aborted);
+          if (slverr !== expect_err)
+            bench_fail($sformatf("APB operation %0d, write of %08h to %03h in cycle %0d: pslverr %0d, expected %0d",
+                                 script_index, data, addr, start, slverr, expect_err));
+          if (!slverr) note_write(addr, data);
+        end
+        2: begin
+          apb_transfer(1'b0, addr, 32'h0, 1'b1, rdata, slverr, aborted);
+          if (slverr !== expect_err)
+            bench_fail($sformatf("APB operation %0d, read of %03h in cycle %0d: pslverr %0d, expected %0d",
+                                 script_index, addr, start, slverr, expect_err));
+          if ((rdata & mask) !== (data & mask))
+            bench_fail($sformatf("APB operation %0d, read of %03h in cycle %0d: expected %08h mask %08h, got %08h",
+                                 script_index, addr, start, data, mask, rdata));
+          if (addr == ADAPT_CYCLES && !slverr) note_adapt_cycles(rdata);
+        end
+        3: begin
+          reads = 0;
+          forever begin
+            apb_transfer(1'b0, addr, 32'h0, 1'b1, rdata, slverr, aborted);
+            reads += 1;
+            if (slverr !== expect_err)
+              bench_fail($sformatf("APB operation %0d, poll of %03h in cycle %0d: pslverr %0d, expected %0d",
+                                   script_index, addr, frame, slverr, expect_err));
+            if ((rdata & mask) === (data & mask)) break;
+            if (frame - start > POLL_LIMIT)
+              bench_fail($sformatf("APB operation %0d, poll of %03h from cycle %0d: still %08h, expected %08h mask %08h",
+                                   script_index, addr, start, rdata, data, mask));
+          end
+          $display("bench: frame cycle %0d, poll of %03h done after %0d reads", frame, addr, reads);
+          if (addr == ADAPT_CYCLES && !slverr) note_adapt_cycles(rdata);
+        end
+        4: ;
+        default: bench_fail($sformatf("APB operation %0d has unknown code %0d", script_index, op));
+      endcase
+
+      // Leave the bus in the access phase only for an access that follows at once
+      if (op != 4 && !next_follows(script_index + 1)) apb_idle();
+    end
+    script_done = 1'b1;
+  endtask
+
+  // File-driven run
+  task automatic run_case(input string name);
+    string dir;
+    logic [31:0] rdata;
+    logic slverr;
+    bit aborted;
+    real samples_per_cycle;
+
+    if (!$value$plusargs("cases=%s", dir)) dir = "tests/cases";
+    dir = {dir, "/", name, "/"};
+    load_case(dir);
+    watchdog_limit = run_cycles + POLL_LIMIT + 20000;
+    file_mode = 1'b1;
+
+    // Reset both domains
+    power_on_reset(48, 8);
+    $display("bench: reset released, streaming %0d cycles", run_cycles);
+    fork
+      play_script();
+    join_none
+
+    // Stream to the end
+    while (frame < run_cycles) begin
+      @(posedge clk);
+      if (frame > 0 && frame % 16384 == 0) $display("bench: frame cycle %0d, %0d samples checked", frame,
+                                                    checked_samples);
+    end
+    $display("bench: stream of %0d cycles checked, %0d samples", run_cycles, checked_samples);
+    for (int cycles = 0; cycles < SCRIPT_TAIL && !script_done; cycles++) @(posedge clk);
+    if (!script_done)
+      bench_fail($sformatf("APB script unfinished at the end of the run, operation %0d of %0d", script_index,
+                           script_ops));
+    $display("bench: APB script of %0d operations complete", script_index);
+
+    // Read ADAPT_CYCLES once more after any START
+    if (start_count > 0) begin
+      @(posedge pclk);
+      apb_transfer(1'b0, ADAPT_CYCLES, 32'h0, 1'b0, rdata, slverr, aborted);
+      if (!slverr) note_adapt_cycles(rdata);
+    end
+
+    // Figures
+    if (checked_cycles > 0) begin
+      samples_per_cycle = real'(checked_samples) / real'(checked_cycles);
+      $display("FIGURE samples_per_cycle %0.3f", samples_per_cycle);
+    end
+    if (first_input >= 0 && first_output >= 0) $display("FIGURE forward_latency %0d", first_output - first_input - 1);
+    if (worst_adapt >= 0) $display("FIGURE adapt_cycles %0d", worst_adapt);
+    if (name == "workload" && (checked_cycles == 0 || first_input < 0 || first_output < 0 || worst_adapt < 0))
+      bench_fail("workload run measured fewer than three figures");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) bench_fail("no +test=NAME given");
+    $display("bench: test %s, clk period %0.4f ns, pclk period %0.1f ns", test_name, period_ns, PCLK_PERIOD);
+    if (test_name == "resets") run_resets();
+    else run_case(test_name);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
