@@ -8,14 +8,12 @@
     "rtl/dpd_clock_gate.v",
     "rtl/dpd_coef_bank.v",
     "rtl/dpd_cordic_cell.v",
-    "rtl/dpd_cordic_gain.v",
     "rtl/dpd_corr_booth_encoder.v",
     "rtl/dpd_corr_error.v",
     "rtl/dpd_corr_multiplier.v",
     "rtl/dpd_correlator.v",
     "rtl/dpd_divider.v",
     "rtl/dpd_forward.v",
-    "rtl/dpd_product.v",
     "rtl/dpd_regs.v",
     "rtl/dpd_reset_sync.v",
     "rtl/dpd_sequencer.v",
@@ -28,7 +26,6 @@
     "rtl/dpd_sram_256x64.v",
     "rtl/dpd_sync.v",
     "rtl/dpd_tree.v",
-    "rtl/dpd_tree_level.v",
     "rtl/wight_dpd.v"
   ],
   "inc": [],

@@ -45,8 +45,10 @@ the requirements; the design was changed where they held.
        zero test never fired and the null-space part of dw drove the
        coefficients to saturation.
      - likely miss
-     - A pivot below p_0 x 2^-14 marks the matrix singular. The model uses the
-       same rule.
+     - A pivot below p_0 x 2^-13 marks the matrix singular. The model uses the
+       same rule. On the model, 3 of 100 random single tones still pass the
+       test, because the 20-bit arithmetic leaves pivot noise close to the
+       smallest genuine pivots. This is listed as open.
      - ``errors``: constant and single-tone captures flag SINGULAR and keep the
        coefficients
    * - DR-5

@@ -195,6 +195,21 @@ Resets
 
 ``sample_in`` and ``obs_in`` are ignored while the core is in reset.
 
+An APB access that starts 10 ``clk`` cycles or more after ``rst_n`` is
+sampled low, and before the reset status has crossed back (4 ``pclk`` cycles
+after the core leaves reset at most), is refused. An access that meets either
+edge of a core reset can end either way. Note one exception to "refused means
+no effect": when the core's acknowledge comes within about one ``pclk`` cycle
+of a core reset, the bridge can miss it and end the access with
+``apb_pslverr``, although a write (a SUM_HI write too) already took effect.
+The first access after ``presetn`` alone is held with wait states and completes
+normally.
+
+The loop delay to set is D = L + 12, where L is the delay in cycles from
+``dac_out`` to ``obs_in`` outside the block, because an input pair reaches
+``dac_out`` 11 cycles after the input register and the observation spends one
+cycle in its own input register.
+
 Registers
 ---------
 
@@ -305,17 +320,21 @@ START
   With ACCUMULATE_ONLY set, the adaptation ends after the last pass.
 ABORT
   Stops a running adaptation before its update step. The sums of completed
-  passes stay in the running-sum memory, the coefficients are kept, and
-  ABORTED and ERROR are set. Once the update has begun, ABORT has no effect and
-  the adaptation completes.
+  passes stay in the running-sum memory (the row of the pass in progress is
+  undefined, since an ABORT during its write-back leaves it partly written),
+  the coefficients are kept, and ABORTED and ERROR are set. BUSY is clear by
+  the first STATUS read after the ABORT. A capture in progress runs on to its
+  end without effect, and a START in that time waits for it. Once the update
+  has begun, ABORT has no effect and the adaptation completes. ABORT has no
+  effect on CLEAR_SUMS.
 SWAP
   Requests a swap of the shadow bank into the active bank at the next frame
   boundary. SWAP_PENDING is set until the swap. After an APB-requested swap,
   the solver's Q2.18 copy of the coefficients is reloaded from the new active
   set with zero low bits.
 CLEAR_SUMS
-  Writes zero to every running sum. BUSY is set, with PHASE 8, for about
-  K(K + 1) cycles.
+  Writes zero to every running sum. BUSY is set, with PHASE 8, for
+  K(K + 1) + 4 cycles. It sets no IRQ_STATUS bit, so poll BUSY.
 
 An adaptation ends with DONE set in IRQ_STATUS when its swap has taken place
 (or after its last pass with ACCUMULATE_ONLY), and with ERROR set when it stops

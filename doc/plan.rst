@@ -132,43 +132,52 @@ identity set (w_0 = 2,048, others 0) the output equals the input.
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Work
+   * - Register
+     - Contents
    * - F0
-     - Input register
-   * - F1, F2
-     - Exact square of abs(x)
+     - Input register (reset to 0) and the frame counter
+   * - F1
+     - Square of abs(x) in carry-save form, low bits already added
+   * - F2
+     - Exact 19-bit square
    * - F3
-     - x abs(x) rounded; square kept exact
-   * - F3, F4
-     - Cube as square times x, rounding constant added as one more partial
-       product
+     - x abs(x) rounded, and the cube (square times x, rounding constant as one
+       more Booth row) in carry-save form
+   * - F4
+     - Cube added: b0, b1 and b2 of both lanes
    * - F5
-     - Aligned basis terms of both lanes, tap registers
-   * - F6 to F9
-     - 2 x K products of 12 x 14 bits merged with the two adder trees as
-       carry-save trees, final carry-propagate add
+     - Basis terms delayed one cycle
+   * - F6
+     - Booth digits of this pair and of the pair before, which form the tap
+       line
+   * - F7
+     - 2 x K partial-product sets, read straight from the active bank, with one
+       constant row for the sign corrections and the +4,096, after three
+       carry-save levels
+   * - F8, F9
+     - Seven more carry-save levels, down to two rows of 29 bits a lane
    * - F10
-     - Round and saturate
+     - Final carry-propagate add, keeping bits 28 to 13 (already rounded)
    * - F11
-     - Output register
+     - Saturation to 10 bits, output register
 
 The forward latency from input register to output register is 11 cycles,
-against a limit of 13. The tap registers of F5 hold one cycle of basis terms
-for both lanes, which gives taps 0 to 2 of both lanes. Long paths are cut by
+against a limit of 13. The tap line holds one cycle of recoded basis terms for
+both lanes, which gives taps 0 to 2 of both lanes. A shadow write to an index
+of K or more is ignored. Long paths are cut by
 pipeline registers, never by multicycle paths.
 
 Coefficient banks and swap
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The active bank feeds the multipliers of F6 directly. The shadow bank is
+The active bank feeds the partial products of F7 directly. The shadow bank is
 written by APB or by the solver's update. A swap request sets SWAP_PENDING,
 which is held until the next frame boundary. At the clock edge that ends frame
 cycle 1,023 the active bank loads the whole shadow bank, and SWAP_PENDING
 clears. The load needs SWAP_PENDING set in that cycle, so a request made in
 frame cycle 1,023 waits for the following boundary. The first products formed with the new set are those of the pair that
-is in F6 in frame cycle 0, which was in the input register in frame cycle
-1,018. After reset both banks hold the identity set.
+is in the F6 digits in frame cycle 0, which was in the input register in frame
+cycle 1,018. A shadow write at the load edge is not part of the loaded set. After reset both banks hold the identity set.
 
 Frame counter
 ^^^^^^^^^^^^^
@@ -213,7 +222,8 @@ cycle, then of the second):
      - [11:0] s0, [23:12] s1, [35:24] s2, [47:36] s3, [63:48] zero
 
 Word a is at row a mod 256 of the first (a < 256) or second memory of its
-pair. The capture ends in cycle D + 1,024 (after the last observation pair was
+pair. Input word a is written in capture cycle 2a + 3 and observation word a
+in cycle 2a + D + 3, after the two pipeline registers. The capture ends in cycle D + 1,024 (after the last observation pair was
 held in the observation input register), and the capture-to-swap count starts there. The
 buses run from the south edge to the macros through two pipeline registers.
 
@@ -304,9 +314,19 @@ Singular test
 ^^^^^^^^^^^^^
 
 The matrix is singular when p_0 = 0, or when any pivot has
-p_i x 2^SINGULAR_SHIFT < p_0, with SINGULAR_SHIFT = 14. The solve then stops,
+p_i x 2^SINGULAR_SHIFT < p_0, with SINGULAR_SHIFT = 13. The solve then stops,
 SINGULAR and ERROR are set, and the coefficients are kept. Constant, all-zero
 and single-tone captures trip the test.
+
+The shift was chosen on the model from 100 band-limited random captures (rms
+0.25 and 0.3) and 100 random single tones. The random captures gave
+log2(p_0 / p_min) from 9.3 to 12.5 and were never flagged. The tones gave
+12.3 and more, and 3 of the 100 were not flagged. The floor truncations of
+the 20-bit arithmetic leave 10 to 60 LSB of noise on a pivot, while the genuine
+cube-term pivots of random data are only 45 to 115 LSB, so no shift separates
+the two classes completely. Note that a tone can therefore pass the test.
+Four guard bits in the workspace would separate them, but that changes the
+architecture and is not done.
 
 Back-substitution
 ^^^^^^^^^^^^^^^^^
