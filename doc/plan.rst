@@ -399,15 +399,24 @@ the RTL and used by the model:
    * - T_PASS
      - 2,072
    * - T_LOAD
-     - to be fixed by the RTL, at most 300
+     - 185
    * - T_TRI
-     - to be fixed by the RTL, at most 3,000
+     - 2,308
    * - T_BACK
-     - to be fixed by the RTL, at most 700
+     - 694
+   * - T_SOLVE
+     - 3,187, from the solver's start to its swap request
 
-The limit is 25,000 cycles from capture end to swap. At depth 3 the passes
-take 18,648 cycles and the last frame wait at most 1,023, which leaves the
-solver up to 5,329 cycles; the plan allows it 4,000.
+A singular solve ends in the last cycle of the triangularization, 2,493 cycles
+after the solver's start. The first pass starts in the cycle after the capture
+ends, each pass starts in the cycle after the previous one ends, and the
+solver starts in the cycle after the last pass, so the swap request comes
+1 + K x T_PASS + T_SOLVE = 21,836 cycles after the capture end. The swap then
+waits for the next frame boundary.
+
+The limit is 25,000 cycles from capture end to swap. At depth 3 the worst case
+is 21,836 + 1,024 = 22,860 cycles, which leaves 2,140 cycles of margin. The
+solver takes 3,187 of the 4,000 cycles that the plan allows it.
 
 Clocks, resets and crossings
 ----------------------------

@@ -22,11 +22,11 @@ def run_pass(vectors, errors, row, start, memory_depth=3):
     saturated = False
     for n in range(memory_depth - 1, len(vectors)):
         phi = vectors[n]
-        lead = phi[row]
+        row_term = phi[row]
         for j in range(size):
-            sums[j], hit = accumulate(sums[j], lead * phi[j])
+            sums[j], hit = accumulate(sums[j], row_term * phi[j])
             saturated |= hit
-        sums[size], hit = accumulate(sums[size], lead * errors[n])
+        sums[size], hit = accumulate(sums[size], row_term * errors[n])
         saturated |= hit
     return sums, saturated
 

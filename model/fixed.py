@@ -1,4 +1,4 @@
-# Fixed-point helpers
+# Fixed-point arithmetic
 
 
 def sat(value, bits):

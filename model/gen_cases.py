@@ -113,7 +113,7 @@ def frame_after(cycle, margin):
     return (cycle + margin) // FRAME + 1
 
 
-# Stimulus helpers
+# Stimulus
 
 def noise_pairs(seed, cycles, rms):
     stream = signals.band_noise(seed, 2 * cycles, rms)

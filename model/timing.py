@@ -1,7 +1,5 @@
 # Wight-DPD timing constants
 
-# Set these to the cycle counts that the RTL reports.
-
 FRAME = 1024
 MEMORY_DEPTH = 3
 
@@ -12,16 +10,16 @@ INPUT_TO_PRODUCTS = 6
 
 # Adaptation
 T_PASS = 2072
-T_LOAD = 300
-T_TRI = 2700
-T_BACK = 600
+T_LOAD = 185
+T_TRI = 2308
+T_BACK = 694
 T_SOLVE = T_LOAD + T_TRI + T_BACK
 
 # The update writes the shadow bank in the last cycles of T_BACK
 T_UPDATE = 20
 
 # The singular test runs when the last pivot is known, so a singular solve
-# ends after load and triangularization.
+# ends in the last cycle of the triangularization.
 T_SINGULAR = T_LOAD + T_TRI
 
 T_CLEAR = MEMORY_DEPTH * 3 * (MEMORY_DEPTH * 3 + 1) + 4

@@ -12,33 +12,33 @@ module dpd_accumulator (
     reg  [39:0] total_q;
     reg         clamped_q;
 
-    // Sklansky prefix tree, six levels
-    wire [40*7-1:0] group_generate;
-    wire [40*7-1:0] group_propagate;
+    localparam [39:0] ODD = 40'hAA_AAAA_AAAA;
+    localparam [39:0] EVEN = 40'h55_5555_5554;
 
-    assign group_generate[39:0] = total_q & addend;
-    assign group_propagate[39:0] = total_q ^ addend;
+    // Han-Carlson prefix tree
+    wire [39:0] propagate_0 = total_q ^ addend;
+    wire [39:0] generate_0 = total_q & addend;
 
-    genvar level;
-    genvar i;
+    wire [39:0] generate_1 = generate_0 | (propagate_0 & (generate_0 << 1) & ODD);
+    wire [39:0] propagate_1 = propagate_0 & ((propagate_0 << 1) | ~ODD);
 
-    generate
-        for (level = 0; level < 6; level = level + 1) begin : g_level
-            for (i = 0; i < 40; i = i + 1) begin : g_bit
-                if (((i >> level) & 1) == 1) begin : g_merge
-                    localparam integer J = ((i >> level) << level) - 1;
-                    assign group_generate[40 * (level + 1) + i] = group_generate[40 * level + i] | (group_propagate[40 * level + i] & group_generate[40 * level + J]);
-                    assign group_propagate[40 * (level + 1) + i] = group_propagate[40 * level + i] & group_propagate[40 * level + J];
-                end else begin : g_pass
-                    assign group_generate[40 * (level + 1) + i] = group_generate[40 * level + i];
-                    assign group_propagate[40 * (level + 1) + i] = group_propagate[40 * level + i];
-                end
-            end
-        end
-    endgenerate
+    wire [39:0] generate_2 = generate_1 | (propagate_1 & (generate_1 << 2) & ODD);
+    wire [39:0] propagate_2 = propagate_1 & ((propagate_1 << 2) | ~ODD);
 
-    wire [39:0] carry = {group_generate[40 * 6 + 38:40 * 6], 1'b0};
-    wire [39:0] sum = group_propagate[39:0] ^ carry;
+    wire [39:0] generate_3 = generate_2 | (propagate_2 & (generate_2 << 4) & ODD);
+    wire [39:0] propagate_3 = propagate_2 & ((propagate_2 << 4) | ~ODD);
+
+    wire [39:0] generate_4 = generate_3 | (propagate_3 & (generate_3 << 8) & ODD);
+    wire [39:0] propagate_4 = propagate_3 & ((propagate_3 << 8) | ~ODD);
+
+    wire [39:0] generate_5 = generate_4 | (propagate_4 & (generate_4 << 16) & ODD);
+    wire [39:0] propagate_5 = propagate_4 & ((propagate_4 << 16) | ~ODD);
+
+    wire [39:0] generate_6 = generate_5 | (propagate_5 & (generate_5 << 32) & ODD);
+    wire [39:0] propagate_6 = propagate_5 & ((propagate_5 << 32) | ~ODD);
+
+    wire [39:0] carry_out = generate_6 | (propagate_6 & (generate_6 << 1) & EVEN);
+    wire [39:0] sum = propagate_0 ^ {carry_out[38:0], 1'b0};
 
     // Saturate from operand and sum signs
     wire overflow = (total_q[39] == addend[39]) & (sum[39] != total_q[39]);

@@ -69,24 +69,34 @@ module dpd_basis (
   wire [18:0] square_m4 = (square_s3 & square_c3) | (square_s3 & square_c2) | (square_c3 & square_c2);
   wire [18:0] square_c4 = {square_m4[17:0], 1'b0};
 
-  reg [18:0] f1_square_sum;
-  reg [18:0] f1_square_carry;
+  // Resolve the low six bits early (F1)
+  // The low columns settle early, and adding them here shortens the carry
+  // chain of F2.
+  wire [6:0] square_low = {1'b0, square_s4[5:0]} + {1'b0, square_c4[5:0]};
+
+  reg [5:0] f1_square_low;
+  reg f1_square_carry_in;
+  reg [12:0] f1_square_sum;
+  reg [12:0] f1_square_carry;
   reg [9:0] f1_x;
 
   always @(posedge clk) begin
-    f1_square_sum <= square_s4;
-    f1_square_carry <= square_c4;
+    f1_square_low <= square_low[5:0];
+    f1_square_carry_in <= square_low[6];
+    f1_square_sum <= square_s4[18:6];
+    f1_square_carry <= square_c4[18:6];
     f1_x <= x;
   end
 
   // Resolve the square (F2)
-  wire [27:0] square = prefix_sum({9'd0, f1_square_sum}, {9'd0, f1_square_carry});
+  // Appending the carry in below both operands puts the sum in bits 13:1.
+  wire [27:0] square_high = prefix_sum({14'd0, f1_square_sum, f1_square_carry_in}, {14'd0, f1_square_carry, f1_square_carry_in});
 
   reg [18:0] f2_square;
   reg [9:0] f2_x;
 
   always @(posedge clk) begin
-    f2_square <= square[18:0];
+    f2_square <= {square_high[13:1], f1_square_low};
     f2_x <= f1_x;
   end
 

@@ -19,8 +19,8 @@ module dpd_coef_bank #(parameter MEMORY_DEPTH = 3) (
   localparam [14*K-1:0] IDENTITY = {{(14*K-14){1'b0}}, 14'd2048};
 
   // Hold the swap request to the boundary
-  // A request in the load cycle itself sets the flag again, so it waits for
-  // the following boundary.
+  // A request in the load cycle itself sets the flag again and waits for the
+  // following boundary.
   reg pending;
   reg done;
   wire load = pending & (frame_count == 10'd1023);

@@ -34,7 +34,7 @@ module dpd_correlator #(
     localparam N = K + 1;
     localparam SUM_COUNT = K * N;
 
-    // Pass schedule, in cycles after the pass_start cycle minus one
+    // Pass schedule in count_q, which is 0 in the cycle after pass_start
     localparam LOAD_FIRST = MEMORY_DEPTH + 8 - N;
     localparam ADD_FIRST = MEMORY_DEPTH + 10;
     localparam ADD_LAST = 2058;
@@ -199,11 +199,11 @@ module dpd_correlator #(
     );
 
     // Shift the tap line
-    // Term f x MEMORY_DEPTH + t of the basis vector sits in phi_q one cycle
-    // after the basis output, and the row term is picked from the same
-    // terms one cycle earlier.
+    // Term f x MEMORY_DEPTH + t of the basis vector is in phi_q one cycle
+    // after the basis output. The row term is taken from phi_next, one cycle
+    // ahead, so that its Booth digits are registered in step with phi_q.
     reg  [12*K-1:0] phi_q;
-    wire [12*K-1:0] row_candidates;
+    wire [12*K-1:0] phi_next;
 
     genvar f;
     genvar t;
@@ -213,22 +213,20 @@ module dpd_correlator #(
         for (f = 0; f < 3; f = f + 1) begin : g_function
             for (t = 0; t < MEMORY_DEPTH; t = t + 1) begin : g_tap
                 if (t == 0) begin : g_head
-                    always @(posedge gclk) begin
-                        phi_q[12 * (f * MEMORY_DEPTH) +: 12] <= basis_terms[12 * f +: 12];
-                    end
-                    assign row_candidates[12 * (f * MEMORY_DEPTH) +: 12] = basis_terms[12 * f +: 12];
+                    assign phi_next[12 * (f * MEMORY_DEPTH) +: 12] = basis_terms[12 * f +: 12];
                 end else begin : g_delay
-                    always @(posedge gclk) begin
-                        phi_q[12 * (f * MEMORY_DEPTH + t) +: 12] <= phi_q[12 * (f * MEMORY_DEPTH + t - 1) +: 12];
-                    end
-                    assign row_candidates[12 * (f * MEMORY_DEPTH + t) +: 12] = phi_q[12 * (f * MEMORY_DEPTH + t - 1) +: 12];
+                    assign phi_next[12 * (f * MEMORY_DEPTH + t) +: 12] = phi_q[12 * (f * MEMORY_DEPTH + t - 1) +: 12];
                 end
             end
         end
     endgenerate
 
+    always @(posedge gclk) begin
+        phi_q <= phi_next;
+    end
+
     // Encode the row term
-    wire [11:0] row_term = row_candidates[12 * row_index_q +: 12];
+    wire [11:0] row_term = phi_next[12 * row_index_q +: 12];
     wire [5:0]  row_negative;
     wire [5:0]  row_single;
     wire [5:0]  row_double;

@@ -10,102 +10,124 @@ module dpd_divider (
     input         divisor_load,
     input  [19:0] divisor_value,
     input         start,
-    output [19:0] quotient
+    output [20:0] quotient
 );
 
     localparam [18:0] STEP_LIMIT = 19'h7ffff;
 
-    reg         check;
     reg         dividing;
     reg  [4:0]  count;
     reg         negative;
-    reg         saturate;
     reg  [25:0] remainder;
-    reg  [18:0] bits;
+    reg  [19:0] bits;
     reg  [19:0] divisor;
 
-    // Sequence the division
+    // Add with a Han-Carlson prefix tree, carry out on top
+    // It is written as a function rather than a module, so that synthesis maps
+    // it together with the registers around it and keeps its depth.
+    function [26:0] prefix_add;
+        input [25:0] left;
+        input [25:0] right;
+        input        carry_in;
+        reg   [25:0] half;
+        reg   [25:0] spans;
+        reg   [25:0] carries;
+        begin
+            half = left ^ right;
+            spans = half;
+            carries = (left & right) | {25'd0, half[0] & carry_in};
+            carries = carries | (spans & (carries << 1) & 26'h2aaaaaa);
+            spans = spans & ((spans << 1) | 26'h1555555);
+            carries = carries | (spans & (carries << 2) & 26'h2aaaaaa);
+            spans = spans & ((spans << 2) | 26'h1555555);
+            carries = carries | (spans & (carries << 4) & 26'h2aaaaaa);
+            spans = spans & ((spans << 4) | 26'h1555555);
+            carries = carries | (spans & (carries << 8) & 26'h2aaaaaa);
+            spans = spans & ((spans << 8) | 26'h1555555);
+            carries = carries | (spans & (carries << 16) & 26'h2aaaaaa);
+            carries = carries | (spans & (carries << 1) & 26'h1555554);
+            prefix_add = {carries[25], half ^ {carries[24:0], carry_in}};
+        end
+    endfunction
+    // Sequence 20 quotient bits, the first of which only flags saturation
     always @(posedge clk) begin
         if (!rst_n) begin
-            check <= 1'b0;
             dividing <= 1'b0;
             count <= 5'd0;
-        end else begin
-            check <= start;
-            if (check) begin
-                dividing <= 1'b1;
-                count <= 5'd0;
-            end else if (dividing) begin
-                dividing <= (count != 5'd18);
-                count <= count + 5'd1;
-            end
+        end else if (start) begin
+            dividing <= 1'b1;
+            count <= 5'd0;
+        end else if (dividing) begin
+            dividing <= (count != 5'd19);
+            count <= count + 5'd1;
         end
     end
 
     // Share one subtractor
-    reg  [25:0] minuend;
-    reg  [25:0] subtrahend;
+    wire [25:0] minuend = dividing ? {2'd0, remainder[22:0], bits[19]} : (start ? 26'd0 : remainder);
+    wire [25:0] subtrahend = dividing ? {6'd0, divisor} : (start ? remainder : value);
+    wire [26:0] subtracted = prefix_add(minuend, ~subtrahend, 1'b1);
+    wire [25:0] difference = subtracted[25:0];
+    wire        fits = subtracted[26];
+    wire [25:0] magnitude = remainder[25] ? difference : remainder;
 
-    always @(*) begin
-        minuend = remainder;
-        subtrahend = value;
-        if (start) begin
-            minuend = 26'd0;
-            subtrahend = remainder;
-        end else if (check) begin
-            minuend = {3'd0, remainder[25:3]};
-            subtrahend = {6'd0, divisor};
-        end else if (dividing) begin
-            minuend = {5'd0, remainder[19:0], bits[18]};
-            subtrahend = {6'd0, divisor};
-        end
-    end
+    // Gate each register group on its own uses
+    wire divisor_clk;
+    wire remainder_clk;
+    wire bits_clk;
 
-    wire [26:0] difference = {1'b0, minuend} - {1'b0, subtrahend};
-    wire fits = !difference[26];
-
-    // Gate the datapath registers
-    wire data_clk;
-
-    dpd_clock_gate u_gate (
+    dpd_clock_gate u_gate_divisor (
         .clk     (clk),
-        .enable  (load || subtract || divisor_load || start || check || dividing || !rst_n),
+        .enable  (divisor_load || !rst_n),
         .scan_en (scan_en),
-        .gclk    (data_clk)
+        .gclk    (divisor_clk)
     );
 
+    dpd_clock_gate u_gate_remainder (
+        .clk     (clk),
+        .enable  (load || subtract || start || dividing || !rst_n),
+        .scan_en (scan_en),
+        .gclk    (remainder_clk)
+    );
+
+    dpd_clock_gate u_gate_bits (
+        .clk     (clk),
+        .enable  (start || dividing || !rst_n),
+        .scan_en (scan_en),
+        .gclk    (bits_clk)
+    );
+
+    always @(posedge divisor_clk) begin
+        divisor <= divisor_value;
+    end
+
     // Accumulate the numerator, then divide its magnitude
-    always @(posedge data_clk) begin
-        if (divisor_load) begin
-            divisor <= divisor_value;
-        end
+    always @(posedge remainder_clk) begin
         if (load) begin
             remainder <= value;
         end else if (subtract) begin
-            remainder <= difference[25:0];
+            remainder <= difference;
         end else if (start) begin
-            negative <= remainder[25];
-            if (remainder[25]) begin
-                remainder <= difference[25:0];
-            end
-        end else if (check) begin
-            saturate <= fits;
-            remainder <= {3'd0, remainder[25:3]};
-            bits <= {remainder[2:0], 16'd0};
-        end else if (dividing) begin
-            if (fits) begin
-                remainder <= {6'd0, difference[19:0]};
-            end else begin
-                remainder <= {5'd0, remainder[19:0], bits[18]};
-            end
-            bits <= {bits[17:0], fits};
+            remainder <= {4'd0, magnitude[25:4]};
+        end else if (fits) begin
+            remainder <= difference;
+        end else begin
+            remainder <= {2'd0, remainder[22:0], bits[19]};
         end
     end
 
-    // Clamp and sign the step
-    wire [18:0] limited = saturate ? STEP_LIMIT : bits;
-    wire [19:0] positive = {1'b0, limited};
+    always @(posedge bits_clk) begin
+        if (start) begin
+            negative <= remainder[25];
+            bits <= {magnitude[3:0], 16'd0};
+        end else begin
+            bits <= {bits[18:0], fits};
+        end
+    end
 
-    assign quotient = negative ? -positive : positive;
+    // Clamp the step and give it as sign and magnitude
+    wire [18:0] limited = bits[19] ? STEP_LIMIT : bits[18:0];
+
+    assign quotient = {negative, 1'b0, limited};
 
 endmodule

@@ -32,9 +32,11 @@ module dpd_solver #(
     localparam K = 3 * MEMORY_DEPTH;
     localparam N = K + 1;
     localparam ENTRIES = K * N;
-    localparam SINGULAR_SHIFT = 14;
+    localparam SINGULAR_SHIFT = 13;
+    localparam THRESHOLD_BITS = 20 - SINGULAR_SHIFT;
     localparam DIVIDER_LATENCY = 21;
 
+    localparam [3:0] COPY_COLUMN = 4'd14;
     localparam [3:0] STEP_COLUMN = 4'd15;
     localparam [3:0] LAST = K - 1;
 
@@ -48,18 +50,21 @@ module dpd_solver #(
     localparam [3:0] DIVIDE = 4'd7;
     localparam [3:0] UPDATE = 4'd8;
 
-    localparam [2:0] TO_NONE = 3'd0;
-    localparam [2:0] TO_PIVOT = 3'd1;
-    localparam [2:0] TO_CELL0 = 3'd2;
-    localparam [2:0] TO_CELL1 = 3'd3;
-    localparam [2:0] TO_CELL2 = 3'd4;
-    localparam [2:0] TO_DIVISOR = 3'd5;
-    localparam [2:0] TO_NUMERATOR = 3'd6;
-    localparam [2:0] TO_WRITE = 3'd7;
+    localparam [3:0] TO_NONE = 4'd0;
+    localparam [3:0] TO_PIVOT = 4'd1;
+    localparam [3:0] TO_CELL0 = 4'd2;
+    localparam [3:0] TO_CELL1 = 4'd3;
+    localparam [3:0] TO_CELL2 = 4'd4;
+    localparam [3:0] TO_DIVISOR = 4'd5;
+    localparam [3:0] TO_NUMERATOR = 4'd6;
+    localparam [3:0] TO_FIX = 4'd7;
+    localparam [3:0] TO_STEP = 4'd8;
+    localparam [3:0] TO_COPY = 4'd9;
 
     localparam [1:0] NEGATE_OFF = 2'd0;
     localparam [1:0] NEGATE_FIRST = 2'd1;
     localparam [1:0] NEGATE_FLAG = 2'd2;
+    localparam [1:0] NEGATE_SIGN = 2'd3;
 
     // Control state
     reg  [3:0]  state;
@@ -71,6 +76,7 @@ module dpd_solver #(
     reg         done_q;
     reg         singular_q;
     reg         swap_q;
+    reg         divide_start;
 
     // Round parameters, previous, current and next
     reg  [3:0]  prev_row;
@@ -89,44 +95,76 @@ module dpd_solver #(
     reg         work_ce_q;
     reg         work_we_q;
     reg  [7:0]  work_addr_q;
-    reg  [19:0] work_wdata_q;
+    reg  [20:0] work_wdata_q;
 
-    // Read tags, from the address cycle to the data cycle
+    // Read tags, from the address cycle to the registered data
     reg  [1:0]  sum_tag0;
     reg  [1:0]  sum_tag1;
     reg  [1:0]  sum_tag2;
     reg         norm_write;
-    reg  [2:0]  dest0;
-    reg  [2:0]  dest1;
-    reg  [2:0]  dest2;
+    reg  [3:0]  dest0;
+    reg  [3:0]  dest1;
+    reg  [3:0]  dest2;
+    reg  [3:0]  dest3;
     reg  [3:0]  position0;
     reg  [3:0]  position1;
     reg  [3:0]  position2;
+    reg  [3:0]  position3;
     reg  [1:0]  negate0;
     reg  [1:0]  negate1;
     reg  [1:0]  negate2;
     reg         negate_flag;
+    reg  [20:0] read_q;
 
     // Load write position
     reg  [3:0]  load_row;
     reg  [3:0]  load_column;
 
-    // Pivot store position
+    // Pivot store and update position
     reg  [1:0]  store_lane;
     reg  [1:0]  store_round;
+    reg         copy_written;
+    reg  [3:0]  copy_row;
 
     // Decisions and cell selects
     reg  [17:0] decisions;
-    reg  [3:0]  sign_delay;
+    reg  [5:0]  sign_delay;
     reg  [1:0]  select0;
     reg  [1:0]  select1;
     reg  [1:0]  select2;
 
     // Singular test
-    reg  [5:0]  threshold;
+    reg  [THRESHOLD_BITS-1:0] threshold;
     reg         first_zero;
     reg         small_pivot;
 
+    // Add with a Han-Carlson prefix tree, carry out on top
+    // It is written as a function rather than a module, so that synthesis maps
+    // it together with the registers around it and keeps its depth.
+    function [26:0] prefix_add;
+        input [25:0] left;
+        input [25:0] right;
+        input        carry_in;
+        reg   [25:0] half;
+        reg   [25:0] spans;
+        reg   [25:0] carries;
+        begin
+            half = left ^ right;
+            spans = half;
+            carries = (left & right) | {25'd0, half[0] & carry_in};
+            carries = carries | (spans & (carries << 1) & 26'h2aaaaaa);
+            spans = spans & ((spans << 1) | 26'h1555555);
+            carries = carries | (spans & (carries << 2) & 26'h2aaaaaa);
+            spans = spans & ((spans << 2) | 26'h1555555);
+            carries = carries | (spans & (carries << 4) & 26'h2aaaaaa);
+            spans = spans & ((spans << 4) | 26'h1555555);
+            carries = carries | (spans & (carries << 8) & 26'h2aaaaaa);
+            spans = spans & ((spans << 8) | 26'h1555555);
+            carries = carries | (spans & (carries << 16) & 26'h2aaaaaa);
+            carries = carries | (spans & (carries << 1) & 26'h1555554);
+            prefix_add = {carries[25], half ^ {carries[24:0], carry_in}};
+        end
+    endfunction
     // Column and validity of a round's cells
     function [4:0] base_column;
         input       mode;
@@ -159,10 +197,20 @@ module dpd_solver #(
     wire [3:0] row_entries = N - pivot;
     wire [3:0] products = LAST - pivot;
 
-    // Recover the data read two cycles ago, negated where the pivot asks
-    wire [19:0] read_raw = work_rdata[19:0];
-    wire        read_negate = (negate2 == NEGATE_FIRST) ? read_raw[19] : ((negate2 == NEGATE_FLAG) && negate_flag);
-    wire [19:0] read_value = read_negate ? -read_raw : read_raw;
+    // Negate the read data where the pivot or the stored sign asks, and register it
+    reg         read_negate;
+
+    always @(*) begin
+        case (negate2)
+            NEGATE_FIRST: read_negate = work_rdata[19];
+            NEGATE_FLAG: read_negate = negate_flag;
+            NEGATE_SIGN: read_negate = work_rdata[20];
+            default: read_negate = 1'b0;
+        endcase
+    end
+
+    wire [26:0] read_signed = prefix_add({6'd0, work_rdata[19:0] ^ {20{read_negate}}}, 26'd0, read_negate);
+    wire [19:0] read_value = read_q[19:0];
 
     // Cells
     wire [19:0] pivot_read0;
@@ -187,7 +235,7 @@ module dpd_solver #(
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .load      (dest2 == TO_CELL0),
+        .load      (dest3 == TO_CELL0),
         .hold_p    (hold_p),
         .linear    (linear),
         .own_sign  (linear || (cur_round == 2'd0)),
@@ -205,11 +253,11 @@ module dpd_solver #(
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .load      (dest2 == TO_CELL1),
+        .load      (dest3 == TO_CELL1),
         .hold_p    (hold_p),
         .linear    (linear),
         .own_sign  (linear),
-        .sign_in   (sign_delay[1]),
+        .sign_in   (sign_delay[2]),
         .load_p    (linear ? 20'd0 : pivot_read1),
         .load_b    (read_value),
         .operand   (pivot_read1),
@@ -223,11 +271,11 @@ module dpd_solver #(
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .load      (dest2 == TO_CELL2),
+        .load      (dest3 == TO_CELL2),
         .hold_p    (hold_p),
         .linear    (linear),
         .own_sign  (linear),
-        .sign_in   (sign_delay[3]),
+        .sign_in   (sign_delay[5]),
         .load_p    (linear ? 20'd0 : pivot_read2),
         .load_b    (read_value),
         .operand   (pivot_read2),
@@ -239,32 +287,54 @@ module dpd_solver #(
 
     // Record the vectoring decisions, then replay them
     always @(posedge clk) begin
-        sign_delay <= {sign_delay[2:0], sign_used0};
+        sign_delay <= {sign_delay[4:0], sign_used0};
         if (stepping0 && !linear) begin
             decisions <= {sign_used0, decisions[17:1]};
         end
     end
 
-    // Share one gain correction between the six values of a round
-    reg  [19:0] gain_input;
+    // Register one cell value a cycle, for the gain correction and the numerator
+    reg  [25:0] cell_value;
 
-    always @(*) begin
+    always @(posedge clk) begin
         case (offset)
-            5'd0: gain_input = cell_b0;
-            5'd1: gain_input = cell_p1[19:0];
-            5'd2: gain_input = cell_b1;
-            5'd3: gain_input = cell_p2[19:0];
-            5'd4: gain_input = cell_b2;
-            default: gain_input = cell_p0[19:0];
+            5'd0: cell_value <= {{6{cell_b0[19]}}, cell_b0};
+            5'd1: cell_value <= cell_p0;
+            5'd3: cell_value <= {{6{cell_b1[19]}}, cell_b1};
+            5'd4: cell_value <= cell_p1;
+            5'd6: cell_value <= {{6{cell_b2[19]}}, cell_b2};
+            default: cell_value <= cell_p2;
         endcase
     end
 
-    wire [19:0] gain_output;
+    // Correct the CORDIC gain with seven signed shifts
+    wire signed [19:0] gain_in = cell_value[19:0];
+    wire signed [19:0] shift1 = gain_in >>> 1;
+    wire signed [19:0] shift3 = gain_in >>> 3;
+    wire signed [19:0] shift6 = gain_in >>> 6;
+    wire signed [19:0] shift9 = gain_in >>> 9;
+    wire signed [19:0] shift12 = gain_in >>> 12;
+    wire signed [19:0] shift14 = gain_in >>> 14;
+    wire signed [19:0] shift16 = gain_in >>> 16;
 
-    dpd_cordic_gain u_gain (
-        .value     (gain_input),
-        .corrected (gain_output)
-    );
+    // Reduce the terms to two with carry-save adders
+    // The three negative terms enter as complements plus 3, and every sum is
+    // kept modulo 2^20 because the result fits in 20 bits.
+    wire [19:0] complements = 20'd3;
+    wire [19:0] sum_a = shift1 ^ shift3 ^ ~shift6;
+    wire [19:0] carry_a = ((shift1 & shift3) | (shift1 & ~shift6) | (shift3 & ~shift6)) << 1;
+    wire [19:0] sum_b = ~shift9 ^ ~shift12 ^ shift14;
+    wire [19:0] carry_b = ((~shift9 & ~shift12) | (~shift9 & shift14) | (~shift12 & shift14)) << 1;
+    wire [19:0] sum_c = sum_a ^ carry_a ^ sum_b;
+    wire [19:0] carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
+    wire [19:0] sum_d = carry_b ^ shift16 ^ complements;
+    wire [19:0] carry_d = ((carry_b & shift16) | (carry_b & complements) | (shift16 & complements)) << 1;
+    wire [19:0] sum_e = sum_c ^ carry_c ^ sum_d;
+    wire [19:0] carry_e = ((sum_c & carry_c) | (sum_c & sum_d) | (carry_c & sum_d)) << 1;
+    wire [19:0] sum_f = sum_e ^ carry_e ^ carry_d;
+    wire [19:0] carry_f = ((sum_e & carry_e) | (sum_e & carry_d) | (carry_e & carry_d)) << 1;
+    wire [26:0] gain_sum = prefix_add({6'd0, sum_f}, {6'd0, carry_f}, 1'b0);
+    wire [19:0] gain_output = gain_sum[19:0];
 
     // Decode the round events
     wire in_round = (state == ROUND);
@@ -272,36 +342,38 @@ module dpd_solver #(
     wire flushing = in_round && !cur_valid && prev_valid;
 
     wire read_cell0 = in_round && (offset == 5'd17) && next_valid && column_valid(linear, next_base, 2'd0);
-    wire read_cell1 = in_round && (offset == 5'd19) && next_valid && column_valid(linear, next_base, 2'd1);
-    wire read_cell2 = in_round && (offset == 5'd1) && cur_valid && column_valid(linear, cur_base, 2'd2);
+    wire read_cell1 = in_round && (offset == 5'd0) && cur_valid && column_valid(linear, cur_base, 2'd1);
+    wire read_cell2 = in_round && (offset == 5'd3) && cur_valid && column_valid(linear, cur_base, 2'd2);
 
-    wire pivot_gain0 = rotating && (offset == 5'd19) && cur_valid;
-    wire pivot_gain1 = rotating && (offset == 5'd1) && prev_valid && column_valid(1'b0, prev_base, 2'd1);
-    wire pivot_gain2 = rotating && (offset == 5'd3) && prev_valid && column_valid(1'b0, prev_base, 2'd2);
-    wire write_gain0 = rotating && (offset == 5'd0) && prev_valid && (prev_round != 2'd0);
-    wire write_gain1 = rotating && (offset == 5'd2) && prev_valid && column_valid(1'b0, prev_base, 2'd1);
-    wire write_gain2 = rotating && (offset == 5'd4) && prev_valid && column_valid(1'b0, prev_base, 2'd2);
+    wire write_gain0 = rotating && (offset == 5'd1) && prev_valid && (prev_round != 2'd0);
+    wire pivot_gain0 = rotating && (offset == 5'd2) && prev_valid;
+    wire write_gain1 = rotating && (offset == 5'd4) && prev_valid && column_valid(1'b0, prev_base, 2'd1);
+    wire pivot_gain1 = rotating && (offset == 5'd5) && prev_valid && column_valid(1'b0, prev_base, 2'd1);
+    wire write_gain2 = rotating && (offset == 5'd7) && prev_valid && column_valid(1'b0, prev_base, 2'd2);
+    wire pivot_gain2 = rotating && (offset == 5'd8) && prev_valid && column_valid(1'b0, prev_base, 2'd2);
 
-    wire subtract0 = in_round && linear && (offset == 5'd19) && cur_valid && !next_valid;
-    wire subtract1 = flushing && linear && (offset == 5'd1) && (products >= 4'd2);
-    wire subtract2 = flushing && linear && (offset == 5'd3) && (products >= 4'd3);
+    wire subtract0 = flushing && linear && (offset == 5'd2);
+    wire subtract1 = flushing && linear && (offset == 5'd5) && (products >= 4'd2);
+    wire subtract2 = flushing && linear && (offset == 5'd8) && (products >= 4'd3);
 
     wire round_end = in_round && (offset == 5'd19);
-    wire rotate_exit = flushing && !linear && (offset == 5'd4);
-    wire linear_exit = flushing && linear && (offset == 5'd3);
+    wire round_exit = flushing && (offset == 5'd8);
 
     // Pivot row registers
-    wire        pivot_from_read = (dest2 == TO_PIVOT);
+    wire        pivot_from_read = (dest3 == TO_PIVOT);
     wire        pivot_write = pivot_from_read || pivot_gain0 || pivot_gain1 || pivot_gain2;
+    wire [3:0]  prev_position = {prev_round, 2'd0} - {2'd0, prev_round};
     reg  [3:0]  pivot_position;
 
     always @(*) begin
         if (pivot_from_read) begin
-            pivot_position = position2;
+            pivot_position = position3;
         end else if (pivot_gain0) begin
-            pivot_position = {cur_round, 2'd0} - {2'd0, cur_round};
+            pivot_position = prev_position;
+        end else if (pivot_gain1) begin
+            pivot_position = prev_position + 4'd1;
         end else begin
-            pivot_position = {prev_round, 2'd0} - {2'd0, prev_round} + (pivot_gain1 ? 4'd1 : 4'd2);
+            pivot_position = prev_position + 4'd2;
         end
     end
 
@@ -350,38 +422,25 @@ module dpd_solver #(
     );
 
     // Numerator and divider
-    reg  [25:0] divider_value;
-
-    always @(*) begin
-        if (dest2 == TO_NUMERATOR) begin
-            divider_value = {{6{read_value[19]}}, read_value};
-        end else if (subtract0) begin
-            divider_value = cell_p0;
-        end else if (subtract1) begin
-            divider_value = cell_p1;
-        end else begin
-            divider_value = cell_p2;
-        end
-    end
-
-    wire [19:0] quotient;
-    wire        divide_start = (state == DIVIDE) && (count == 8'd0);
+    wire [25:0] divider_value = (dest3 == TO_NUMERATOR) ? {{6{read_value[19]}}, read_value} : cell_value;
+    wire [20:0] quotient;
 
     dpd_divider u_divider (
         .clk           (clk),
         .rst_n         (rst_n),
         .scan_en       (scan_en),
-        .load          (dest2 == TO_NUMERATOR),
+        .load          (dest3 == TO_NUMERATOR),
         .subtract      (subtract0 || subtract1 || subtract2),
         .value         (divider_value),
-        .divisor_load  (dest2 == TO_DIVISOR),
+        .divisor_load  (dest3 == TO_DIVISOR),
         .divisor_value (read_value),
         .start         (divide_start),
         .quotient      (quotient)
     );
 
     // Coefficient update
-    wire updating = (state == UPDATE);
+    wire        updating = (state == UPDATE);
+    wire [20:0] updated_copy;
 
     dpd_solver_update #(
         .MEMORY_DEPTH (MEMORY_DEPTH)
@@ -389,12 +448,16 @@ module dpd_solver #(
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .reload       (reload && !updating),
+        .reload       (reload),
         .active_coef  (active_coef),
         .restart      (updating && (count == 8'd0)),
-        .step         (updating && (dest2 == TO_WRITE)),
+        .finish       (updating && (count == 4 * K + 5)),
+        .step         (dest3 == TO_STEP),
         .step_value   (read_value),
         .step_shift   (step_shift),
+        .copy         (dest3 == TO_COPY),
+        .copy_value   (read_q),
+        .updated      (updated_copy),
         .shadow_we    (shadow_we),
         .shadow_index (shadow_index),
         .shadow_data  (shadow_data)
@@ -403,12 +466,12 @@ module dpd_solver #(
     // Form this cycle's workspace request
     reg         read_request;
     reg  [7:0]  read_address;
-    reg  [2:0]  read_dest;
+    reg  [3:0]  read_dest;
     reg  [3:0]  read_position;
     reg  [1:0]  read_mode;
     reg         write_request;
     reg  [7:0]  write_address;
-    reg  [19:0] write_data;
+    reg  [20:0] write_data;
     reg  [4:0]  column;
 
     always @(*) begin
@@ -419,13 +482,13 @@ module dpd_solver #(
         read_mode = NEGATE_OFF;
         write_request = 1'b0;
         write_address = 8'd0;
-        write_data = gain_output;
+        write_data = {1'b0, gain_output};
         column = 5'd0;
         case (state)
             LOAD: begin
                 write_request = norm_write;
                 write_address = {load_row, load_column};
-                write_data = load_entry;
+                write_data = {1'b0, load_entry};
             end
             PIVOT_LOAD: begin
                 read_request = 1'b1;
@@ -435,16 +498,16 @@ module dpd_solver #(
                 read_mode = (count == 8'd0) ? NEGATE_FIRST : NEGATE_FLAG;
             end
             ROUND: begin
-                if (read_cell0 || read_cell1) begin
-                    column = next_base + (read_cell1 ? 5'd1 : 5'd0);
-                    read_dest = read_cell1 ? TO_CELL1 : TO_CELL0;
+                if (read_cell0) begin
+                    column = next_base;
+                    read_dest = TO_CELL0;
                     read_address = linear ? {column[3:0], STEP_COLUMN} : {next_row, column[3:0]};
-                    read_mode = (!linear && (next_row == pivot + 4'd1)) ? NEGATE_FLAG : NEGATE_OFF;
+                    read_mode = linear ? NEGATE_SIGN : ((next_row == pivot + 4'd1) ? NEGATE_FLAG : NEGATE_OFF);
                 end else begin
-                    column = cur_base + 5'd2;
-                    read_dest = TO_CELL2;
+                    column = cur_base + (read_cell1 ? 5'd1 : 5'd2);
+                    read_dest = read_cell1 ? TO_CELL1 : TO_CELL2;
                     read_address = linear ? {column[3:0], STEP_COLUMN} : {cur_row, column[3:0]};
-                    read_mode = (!linear && (cur_row == pivot + 4'd1)) ? NEGATE_FLAG : NEGATE_OFF;
+                    read_mode = linear ? NEGATE_SIGN : ((cur_row == pivot + 4'd1) ? NEGATE_FLAG : NEGATE_OFF);
                 end
                 read_request = read_cell0 || read_cell1 || read_cell2;
                 write_request = write_gain0 || write_gain1 || write_gain2;
@@ -456,16 +519,16 @@ module dpd_solver #(
             PIVOT_STORE: begin
                 write_request = 1'b1;
                 write_address = {pivot, pivot + count[3:0]};
-                write_data = store_value;
+                write_data = {1'b0, store_value};
             end
             FIX: begin
                 read_request = (count < 8'd2);
                 read_address = {LAST, LAST + count[3:0]};
-                read_dest = TO_WRITE;
+                read_dest = TO_FIX;
                 read_mode = (count == 8'd0) ? NEGATE_FIRST : NEGATE_FLAG;
-                write_request = (dest2 == TO_WRITE);
-                write_address = {LAST, (count == 8'd3) ? LAST : LAST + 4'd1};
-                write_data = read_value;
+                write_request = (dest3 == TO_FIX);
+                write_address = {LAST, (count == 8'd4) ? LAST : LAST + 4'd1};
+                write_data = {1'b0, read_value};
             end
             FETCH: begin
                 read_request = (count <= {4'd0, products} + 8'd1);
@@ -487,9 +550,14 @@ module dpd_solver #(
                 write_data = quotient;
             end
             UPDATE: begin
-                read_request = (count < K);
-                read_address = {count[3:0], STEP_COLUMN};
-                read_dest = TO_WRITE;
+                read_request = (pivot < K) && !store_lane[0];
+                read_address = {pivot, store_lane[1] ? COPY_COLUMN : STEP_COLUMN};
+                read_dest = store_lane[1] ? TO_COPY : TO_STEP;
+                read_position = pivot;
+                read_mode = store_lane[1] ? NEGATE_OFF : NEGATE_SIGN;
+                write_request = copy_written;
+                write_address = {copy_row, COPY_COLUMN};
+                write_data = updated_copy;
             end
             default: begin
                 read_request = 1'b0;
@@ -497,19 +565,19 @@ module dpd_solver #(
         endcase
     end
 
-    // Test each pivot as it is written
-    wire        pivot_tap = (storing && (count == 8'd0)) || ((state == FIX) && (count == 8'd3));
-    wire [19:0] pivot_value = storing ? store_value : read_value;
-    wire [20:0] rounded_up = {1'b0, pivot_value} + ((21'd1 << SINGULAR_SHIFT) - 21'd1);
-    wire        below = (pivot_value[19:6] == 14'd0) && ({1'b0, pivot_value[5:0]} < {1'b0, threshold});
+    // Test each pivot from the write register, the cycle after it is written
+    wire        pivot_tap = (storing && (count == 8'd1)) || ((state == FIX) && (count == 8'd5));
+    wire [19:0] pivot_value = work_wdata_q[19:0];
+    wire [THRESHOLD_BITS-1:0] rounded_up = {1'b0, pivot_value[18:SINGULAR_SHIFT]} + {{(THRESHOLD_BITS-1){1'b0}}, (pivot_value[SINGULAR_SHIFT-1:0] != 0)};
+    wire        below = (pivot_value[19:THRESHOLD_BITS] == 0) && (pivot_value[THRESHOLD_BITS-1:0] < threshold);
 
     always @(posedge clk) begin
         if (!rst_n || (start && (state == IDLE))) begin
-            threshold <= 6'd0;
+            threshold <= {THRESHOLD_BITS{1'b0}};
             first_zero <= 1'b0;
             small_pivot <= 1'b0;
         end else if (pivot_tap && storing && (pivot == 4'd0)) begin
-            threshold <= rounded_up[SINGULAR_SHIFT+5:SINGULAR_SHIFT];
+            threshold <= rounded_up;
             first_zero <= (pivot_value == 20'd0);
         end else if (pivot_tap) begin
             small_pivot <= small_pivot || below;
@@ -518,9 +586,19 @@ module dpd_solver #(
 
     wire is_singular = first_zero || small_pivot;
 
-    // Step through the solve
+    // Stop on abort in any phase before the update
     wire stop = abort && (state != IDLE) && (state != UPDATE);
 
+    // Start the divider from a register
+    always @(posedge clk) begin
+        if (!rst_n || stop) begin
+            divide_start <= 1'b0;
+        end else begin
+            divide_start <= (round_exit && linear) || ((state == FETCH) && (products == 4'd0) && (count == 8'd5));
+        end
+    end
+
+    // Step through the solve
     always @(posedge clk) begin
         if (!rst_n || stop) begin
             state <= IDLE;
@@ -557,7 +635,7 @@ module dpd_solver #(
                     end
                 end
                 PIVOT_LOAD: begin
-                    if (count == row_entries - 4'd1) begin
+                    if (count == {4'd0, row_entries - 4'd1}) begin
                         state <= ROUND;
                         offset <= 5'd17;
                         prev_valid <= 1'b0;
@@ -587,17 +665,13 @@ module dpd_solver #(
                             next_valid <= 1'b0;
                         end
                     end
-                    if (rotate_exit) begin
-                        state <= PIVOT_STORE;
-                        count <= 8'd0;
-                    end
-                    if (linear_exit) begin
-                        state <= DIVIDE;
+                    if (round_exit) begin
+                        state <= linear ? DIVIDE : PIVOT_STORE;
                         count <= 8'd0;
                     end
                 end
                 PIVOT_STORE: begin
-                    if (count == row_entries - 4'd1) begin
+                    if (count == {4'd0, row_entries - 4'd1}) begin
                         count <= 8'd0;
                         if (pivot == K - 2) begin
                             state <= FIX;
@@ -608,11 +682,11 @@ module dpd_solver #(
                     end
                 end
                 FIX: begin
-                    if (count == 8'd4) begin
+                    if (count == 8'd6) begin
                         done_q <= is_singular;
                         singular_q <= is_singular;
                     end
-                    if (count == 8'd5) begin
+                    if (count == 8'd7) begin
                         count <= 8'd0;
                         if (is_singular) begin
                             state <= IDLE;
@@ -625,7 +699,7 @@ module dpd_solver #(
                     end
                 end
                 FETCH: begin
-                    if ((products == 4'd0) && (count == 8'd4)) begin
+                    if ((products == 4'd0) && (count == 8'd5)) begin
                         state <= DIVIDE;
                         count <= 8'd0;
                     end else if ((products != 4'd0) && (count == {4'd0, products} + 8'd1)) begin
@@ -649,11 +723,14 @@ module dpd_solver #(
                     end
                 end
                 UPDATE: begin
-                    if (count == K + 4) begin
+                    if (store_lane == 2'd3) begin
+                        pivot <= pivot + 4'd1;
+                    end
+                    if (count == 4 * K + 4) begin
                         done_q <= 1'b1;
                         swap_q <= 1'b1;
                     end
-                    if (count == K + 5) begin
+                    if (count == 4 * K + 5) begin
                         state <= IDLE;
                         busy_q <= 1'b0;
                     end
@@ -670,20 +747,20 @@ module dpd_solver #(
         if (round_end) begin
             select0 <= next_round;
         end
-        if (in_round && (offset == 5'd1)) begin
+        if (in_round && (offset == 5'd3)) begin
             select1 <= cur_round;
         end
-        if (in_round && (offset == 5'd3)) begin
+        if (in_round && (offset == 5'd6)) begin
             select2 <= cur_round;
         end
     end
 
-    // Walk the pivot store positions
+    // Walk the pivot store positions in threes and the update slots in fours
     always @(posedge clk) begin
-        if (!storing) begin
+        if (!storing && !updating) begin
             store_lane <= 2'd0;
             store_round <= 2'd0;
-        end else if (store_lane == 2'd2) begin
+        end else if (storing && (store_lane == 2'd2)) begin
             store_lane <= 2'd0;
             store_round <= store_round + 2'd1;
         end else begin
@@ -695,6 +772,7 @@ module dpd_solver #(
     always @(posedge clk) begin
         if (!rst_n || stop) begin
             sum_ce_q <= 1'b0;
+            sum_addr_q <= 7'd0;
             sum_tag0 <= 2'd0;
             sum_tag1 <= 2'd0;
             sum_tag2 <= 2'd0;
@@ -735,33 +813,47 @@ module dpd_solver #(
         if (!rst_n || stop) begin
             work_ce_q <= 1'b0;
             work_we_q <= 1'b0;
+            work_addr_q <= 8'd0;
             dest0 <= TO_NONE;
             dest1 <= TO_NONE;
             dest2 <= TO_NONE;
+            dest3 <= TO_NONE;
+            copy_written <= 1'b0;
         end else begin
             work_ce_q <= read_request || write_request;
             work_we_q <= write_request;
+            if (write_request) begin
+                work_addr_q <= write_address;
+            end else if (read_request) begin
+                work_addr_q <= read_address;
+            end
             dest0 <= (read_request && !write_request) ? read_dest : TO_NONE;
             dest1 <= dest0;
             dest2 <= dest1;
+            dest3 <= dest2;
+            copy_written <= (dest3 == TO_COPY);
         end
     end
 
     always @(posedge clk) begin
         if (write_request) begin
-            work_addr_q <= write_address;
             work_wdata_q <= write_data;
-        end else if (read_request) begin
-            work_addr_q <= read_address;
         end
         position0 <= read_position;
         position1 <= position0;
         position2 <= position1;
+        position3 <= position2;
         negate0 <= read_mode;
         negate1 <= negate0;
         negate2 <= negate1;
         if (negate2 == NEGATE_FIRST) begin
-            negate_flag <= read_raw[19];
+            negate_flag <= work_rdata[19];
+        end
+        if (dest2 != TO_NONE) begin
+            read_q <= {work_rdata[20], read_signed[19:0]};
+        end
+        if (dest3 == TO_COPY) begin
+            copy_row <= position3;
         end
     end
 
@@ -769,12 +861,12 @@ module dpd_solver #(
     assign done = done_q;
     assign singular = singular_q;
     assign swap_request = swap_q;
-    assign phase = (state == UPDATE) ? 2'd3 : ((state == LOAD) || (state == IDLE)) ? 2'd0 : (linear ? 2'd2 : 2'd1);
+    assign phase = (state == UPDATE) ? 2'd3 : (((state == LOAD) || (state == IDLE)) ? 2'd0 : (linear ? 2'd2 : 2'd1));
     assign sum_ce = sum_ce_q;
     assign sum_addr = sum_addr_q;
     assign work_ce = work_ce_q;
     assign work_we = work_we_q;
     assign work_addr = work_addr_q;
-    assign work_wdata = {12'd0, work_wdata_q};
+    assign work_wdata = {11'd0, work_wdata_q};
 
 endmodule

@@ -37,43 +37,45 @@ module dpd_solver_pivot #(
                 .gclk    (entry_clk)
             );
 
+            // Store the complement, since the kit flops only have an inverted
+            // output and the read multiplexers cannot absorb the inverter
             always @(posedge entry_clk) begin
-                entry <= data;
+                entry <= ~data;
             end
 
-            assign row[20*q +: 20] = entry;
+            assign row[20*q +: 20] = ~entry;
         end
     endgenerate
 
     // Give cell k the positions k, k + 3, k + 6 and k + 9
     wire [239:0] padded = {{(240 - 20 * N){1'b0}}, row};
-    reg  [19:0]  read0_q;
-    reg  [19:0]  read1_q;
-    reg  [19:0]  read2_q;
+    reg  [19:0]  picked0;
+    reg  [19:0]  picked1;
+    reg  [19:0]  picked2;
 
     always @(*) begin
         case (select0)
-            2'd0: read0_q = padded[19:0];
-            2'd1: read0_q = padded[79:60];
-            2'd2: read0_q = padded[139:120];
-            default: read0_q = padded[199:180];
+            2'd0: picked0 = padded[19:0];
+            2'd1: picked0 = padded[79:60];
+            2'd2: picked0 = padded[139:120];
+            default: picked0 = padded[199:180];
         endcase
         case (select1)
-            2'd0: read1_q = padded[39:20];
-            2'd1: read1_q = padded[99:80];
-            2'd2: read1_q = padded[159:140];
-            default: read1_q = padded[219:200];
+            2'd0: picked1 = padded[39:20];
+            2'd1: picked1 = padded[99:80];
+            2'd2: picked1 = padded[159:140];
+            default: picked1 = padded[219:200];
         endcase
         case (select2)
-            2'd0: read2_q = padded[59:40];
-            2'd1: read2_q = padded[119:100];
-            2'd2: read2_q = padded[179:160];
-            default: read2_q = padded[239:220];
+            2'd0: picked2 = padded[59:40];
+            2'd1: picked2 = padded[119:100];
+            2'd2: picked2 = padded[179:160];
+            default: picked2 = padded[239:220];
         endcase
     end
 
-    assign read0 = read0_q;
-    assign read1 = read1_q;
-    assign read2 = read2_q;
+    assign read0 = picked0;
+    assign read1 = picked1;
+    assign read2 = picked2;
 
 endmodule

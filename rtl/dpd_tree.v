@@ -43,17 +43,17 @@ module dpd_tree #(parameter MEMORY_DEPTH = 3) (
 
   localparam ROWS = 7 * K + 1;
   localparam LEVELS = 10;
-  localparam F7_ROWS = rows_after(ROWS, 4);
+  localparam F7_ROWS = rows_after(ROWS, 3);
   localparam F8_ROWS = rows_after(ROWS, 7);
 
   // Fold the sign corrections and the rounding half into one constant
   localparam [31:0] OFFSET = 32'd4096 - K * 32'h0155_4000;
 
   // Form the Booth partial products (F6)
-  // Rows are placed digit-major, so every group of three rows that the first
-  // level compresses is aligned. Each row carries its sign bit inverted and
-  // the negate bit of the row below in its free low bits. The negate bits of
-  // the top digit follow as single-bit rows, then the constant.
+  // Rows are placed digit-major to keep every group of three rows at the
+  // first level aligned. Each row carries its sign bit inverted and the
+  // negate bit of the row below in its free low bits. The negate bits of the
+  // top digit follow as single-bit rows, then the constant.
   wire [29*ROWS-1:0] product_rows;
 
   genvar term;
@@ -86,8 +86,9 @@ module dpd_tree #(parameter MEMORY_DEPTH = 3) (
   assign product_rows[29*(ROWS-1) +: 29] = OFFSET[28:0];
 
   // Compress three rows to two at each level
-  // Sums are placed ahead of carries, so rows of one alignment stay
-  // together. Registers follow levels 4, 7 and 10 (F7, F8, F9).
+  // Sums are placed ahead of carries to keep rows of one alignment together.
+  // Registers follow levels 3, 7 and 10 (F7, F8, F9), which leaves F6 the
+  // coefficient fan-out and three levels.
   reg [29*F7_ROWS-1:0] f7_rows;
   reg [29*F8_ROWS-1:0] f8_rows;
 
@@ -103,7 +104,7 @@ module dpd_tree #(parameter MEMORY_DEPTH = 3) (
 
       if (level == 0) begin : g_products
         assign rows_in = product_rows;
-      end else if (level == 4) begin : g_after_f7
+      end else if (level == 3) begin : g_after_f7
         assign rows_in = f7_rows;
       end else if (level == 7) begin : g_after_f8
         assign rows_in = f8_rows;
@@ -131,7 +132,7 @@ module dpd_tree #(parameter MEMORY_DEPTH = 3) (
   reg [28:0] f9_carry;
 
   always @(posedge clk) begin
-    f7_rows <= g_level[3].rows_out;
+    f7_rows <= g_level[2].rows_out;
     f8_rows <= g_level[6].rows_out;
     f9_sum <= g_level[LEVELS-1].rows_out[28:0];
     f9_carry <= g_level[LEVELS-1].rows_out[57:29];

@@ -6,6 +6,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 build=build/bench/verilator
+start_args=""
 period_ns=0.8889
 all_tests="workload forward align adapt batch errors apb resets"
 
@@ -16,10 +17,25 @@ if [ -z "$rtl" ]; then
     exit 1
 fi
 
+# Start the design from random or all-ones state when BENCH_START is random:SEED or ones
+x_initial=""
+case ${BENCH_START:-} in
+    random:*)
+        build=build/bench/verilator_x
+        x_initial="--x-assign unique --x-initial unique"
+        start_args="+verilator+rand+reset+2 +verilator+seed+${BENCH_START#random:}"
+        ;;
+    ones)
+        build=build/bench/verilator_x
+        x_initial="--x-assign unique --x-initial unique"
+        start_args="+verilator+rand+reset+1"
+        ;;
+esac
+
 # Build once for every test
 mkdir -p "$build"
 echo "run_bench: building with Verilator into $build"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN $x_initial \
     --top-module wight_dpd_tb -Mdir "$build" -o wight_dpd_tb \
     tb/wight_dpd_tb.sv $rtl tb/models/*.v \
     "$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
@@ -31,7 +47,7 @@ failed=0
 for test in $tests; do
     log=build/bench/$test.log
     start=$(date +%s.%N)
-    "$build/wight_dpd_tb" "+test=$test" ${BENCH_PLUSARGS:-} "+period_ns=$period_ns" > "$log" 2>&1 || true
+    "$build/wight_dpd_tb" $start_args "+test=$test" ${BENCH_PLUSARGS:-} "+period_ns=$period_ns" > "$log" 2>&1 || true
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     last=$(grep -v '^- ' "$log" | tail -1)
     grep -E '^(FIGURE|BENCH FAIL)' "$log" | sed "s/^/  $test: /" || true

@@ -294,7 +294,7 @@ module wight_dpd_tb;
       if (c - IMPULSE_CYCLE - 1 > worst_latency) worst_latency = c - IMPULSE_CYCLE - 1;
     end
 
-    // Impulse after every core reset, then random traffic
+    // Send an impulse after every core reset, then random traffic
     stim_seed = xorshift(stim_seed);
     if (c < IMPULSE_CYCLE) pair = '0;
     else if (c == IMPULSE_CYCLE) pair = {10'h155, 10'h0AA};
@@ -329,7 +329,7 @@ module wight_dpd_tb;
       return;
     end
 
-    // Setup phase
+    // Drive the setup phase
     #(APB_DRIVE_NS);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -338,7 +338,7 @@ module wight_dpd_tb;
     apb_pwdata = write ? wdata : 32'h0;
     @(posedge pclk);
 
-    // Access phase, sampled mid-cycle
+    // Enter the access phase and sample mid-cycle
     #(APB_DRIVE_NS);
     apb_penable = 1'b1;
     waits = 0;
@@ -354,15 +354,14 @@ module wight_dpd_tb;
       if (apb_pready !== 1'b0) bench_fail($sformatf("apb_pready unknown in an access to %03h", addr));
       waits += 1;
       if (waits > APB_WAIT_LIMIT)
-        bench_fail($sformatf("APB %s of %03h not ready after %0d pclk cycles", write ? "write" : "read", addr,
-                             waits));
+        bench_fail($sformatf("APB access to %03h (write %0d) not ready after %0d pclk cycles", addr, write, waits));
     end
     rdata = apb_prdata;
     slverr = apb_pslverr;
     if ($isunknown(slverr)) bench_fail($sformatf("apb_pslverr unknown in an access to %03h", addr));
     if (!write && !slverr && $isunknown(rdata)) bench_fail($sformatf("apb_prdata unknown in a read of %03h", addr));
 
-    // Completion edge
+    // Wait for the completion edge
     @(posedge pclk);
     if (!hold) apb_idle();
   endtask
@@ -377,7 +376,7 @@ module wight_dpd_tb;
     if (aborted) bench_fail($sformatf("APB access to %03h cut by presetn", addr));
     if (!write || slverr || resets != core_resets) return;
 
-    // Follow accepted writes in the reference
+    // Track accepted writes in the reference
     if (addr >= SHADOW && addr < SHADOW + 4 * K) model_shadow[14*((addr - SHADOW) >> 2) +: 14] = wdata[13:0];
     if (addr == COMMAND && wdata == CMD_SWAP) model_pending = 1'b1;
   endtask
@@ -451,6 +450,13 @@ module wight_dpd_tb;
     #1.0 presetn = 1'b1;
   endtask
 
+  task automatic apb_reset_after(input int edges);
+    repeat (edges) @(posedge pclk);
+    #1.0 presetn = 1'b0;
+    repeat (RESET_PCLK_MIN) @(posedge pclk);
+    #1.0 presetn = 1'b1;
+  endtask
+
   task automatic power_on_reset(input int clk_length, input int pclk_length);
     fork
       begin
@@ -483,7 +489,7 @@ module wight_dpd_tb;
     $display("resets: reset values correct after %s", what);
   endtask
 
-  // Write a random set, swap it in at the next boundary and read it back.
+  // Swap in a random set and read it back
   task automatic swap_random_set(input bit full_scale);
     logic [14*K-1:0] set;
     for (int i = 0; i < K; i++) begin
@@ -504,19 +510,14 @@ module wight_dpd_tb;
     $display("resets: frame cycle %0d, coefficient set swapped in", frame);
   endtask
 
-  // Leave ERROR pending with an aborted adaptation.
+  // Leave ERROR pending with an aborted adaptation. BUSY must be clear by the first read, since a read
+  // reaches the core well over 8 cycles after the ABORT that it follows.
   task automatic raise_error_irq();
-    logic [31:0] rdata;
-    logic slverr;
     reg_write(IRQ_ENABLE, 32'h3, 1'b0);
     wait_frame_window();
     reg_write(COMMAND, CMD_START, 1'b0);
     reg_expect(STATUS, 32'h1, 32'h1, 1'b0);
     reg_write(COMMAND, CMD_ABORT, 1'b0);
-    for (int tries = 0; tries < 16; tries++) begin
-      reg_access(1'b0, STATUS, 32'h0, rdata, slverr);
-      if (!slverr && !rdata[0]) break;
-    end
     reg_expect(STATUS, 32'h8, 32'hF09, 1'b0);
     reg_expect(IRQ_STATUS, 32'h2, 32'h3, 1'b0);
     wait_irq(1'b1, "after ABORT");
@@ -537,7 +538,7 @@ module wight_dpd_tb;
     watchdog_limit = 400000;
     file_mode = 1'b0;
 
-    // Minimum reset of both domains from the start state
+    // Reset both domains at minimum length from the start state
     $display("resets: rst_n low %0d clk cycles, presetn low %0d pclk cycles from the start state", RESET_CLK_MIN,
              RESET_PCLK_MIN);
     power_on_reset(RESET_CLK_MIN, RESET_PCLK_MIN);
@@ -547,7 +548,7 @@ module wight_dpd_tb;
     wait_core_ready("power-on reset");
     check_reset_values("power-on reset");
 
-    // Core reset alone in mid-traffic
+    // Reset the core alone in mid-traffic
     swap_random_set(1'b0);
     raise_error_irq();
     reg_write(CONFIG, 32'h3F7, 1'b0);
@@ -577,7 +578,7 @@ module wight_dpd_tb;
     reg_expect(SUM + 8 * 5 + 4, 32'hFFFF_FFA5, 32'hFFFF_FFFF, 1'b0);
     $display("resets: running sums kept through core reset");
 
-    // APB reset alone in mid-traffic
+    // Reset the APB domain alone in mid-traffic
     swap_random_set(1'b1);
     raise_error_irq();
     reg_write(CONFIG, 32'h025, 1'b0);
@@ -593,7 +594,7 @@ module wight_dpd_tb;
     wait_irq(1'b0, "after IRQ_STATUS cleared");
     for (int i = 0; i < K; i++) reg_expect(ACTIVE + 4 * i, sext14(model_active[14*i +: 14]), 32'hFFFF_FFFF, 1'b0);
 
-    // Both resets at minimum length, core released first
+    // Reset both at minimum length, core released first
     swap_random_set(1'b0);
     $display("resets: frame cycle %0d, both resets at minimum length in mid-traffic", frame);
     fork
@@ -609,7 +610,7 @@ module wight_dpd_tb;
     wait_core_ready("both resets");
     check_reset_values("both resets");
 
-    // Length of an undisturbed read
+    // Time an undisturbed read
     @(posedge pclk);
     start = core_cycles;
     apb_transfer(1'b0, ID, 32'h0, 1'b1, rdata, slverr, aborted);
@@ -617,7 +618,7 @@ module wight_dpd_tb;
     apb_idle();
     $display("resets: a read takes %0d core cycles from the setup edge", read_cycles);
 
-    // Core reset in each cycle of a read
+    // Cut a read with a core reset in each cycle
     value = 32'h2A5A;
     accepted = 0;
     for (int offset = 0; offset <= read_cycles + 2; offset++) begin
@@ -642,7 +643,7 @@ module wight_dpd_tb;
     $display("resets: core reset in each of %0d cycles of a read, %0d completed before it", read_cycles + 3,
              accepted);
 
-    // Core reset in each cycle of a write
+    // Cut a write with a core reset in each cycle
     accepted = 0;
     for (int offset = 0; offset <= read_cycles + 2; offset++) begin
       @(posedge pclk);
@@ -663,8 +664,8 @@ module wight_dpd_tb;
     $display("resets: core reset in each of %0d cycles of a write, %0d completed before it", read_cycles + 3,
              accepted);
 
-    // APB reset in each pclk cycle of a write, then a read
-    transfer_pclk = read_cycles * 889 / 5000 + 2;
+    // Cut a write, then a read, with presetn in each pclk cycle
+    transfer_pclk = $rtoi(read_cycles * period_ns / PCLK_PERIOD) + 2;
     previous = 32'h0;
     reg_write(SHADOW + 8, previous, 1'b0);
     for (int offset = 0; offset <= transfer_pclk; offset++) begin
@@ -672,12 +673,7 @@ module wight_dpd_tb;
       @(posedge pclk);
       fork
         apb_transfer(1'b1, SHADOW + 8, value, 1'b0, rdata, slverr, aborted);
-        begin
-          repeat (offset) @(posedge pclk);
-          #1.0 presetn = 1'b0;
-          repeat (RESET_PCLK_MIN) @(posedge pclk);
-          #1.0 presetn = 1'b1;
-        end
+        apb_reset_after(offset);
       join
       reg_access(1'b0, SHADOW + 8, 32'h0, rdata, slverr);
       if (slverr) bench_fail($sformatf("first read after presetn %0d cycles into a write refused", offset));
@@ -689,12 +685,7 @@ module wight_dpd_tb;
       @(posedge pclk);
       fork
         apb_transfer(1'b0, ID, 32'h0, 1'b0, rdata, slverr, aborted);
-        begin
-          repeat (offset) @(posedge pclk);
-          #1.0 presetn = 1'b0;
-          repeat (RESET_PCLK_MIN) @(posedge pclk);
-          #1.0 presetn = 1'b1;
-        end
+        apb_reset_after(offset);
       join
       reg_access(1'b0, SHADOW + 8, 32'h0, rdata, slverr);
       if (slverr || rdata !== previous)
@@ -758,7 +749,7 @@ module wight_dpd_tb;
   // Script player
   bit     script_done = 1'b0;
   int     script_index = 0;
-  int     start_delays [0:15];
+  int     start_delays [0:63];
   int     start_count = 0;
   int     current_delay = 0;
   int     worst_adapt = -1;
@@ -767,9 +758,9 @@ module wight_dpd_tb;
     int cycles;
     bit aligned;
     cycles = int'(rdata[15:0]);
-    if (cycles == 0 || cycles == 65535) return;
+    if (cycles == 0 || cycles == 65535 || start_count > 64) return;
     aligned = 1'b0;
-    for (int i = 0; i < start_count && i < 16; i++) if ((cycles + start_delays[i]) % FRAME == 0) aligned = 1'b1;
+    for (int i = 0; i < start_count; i++) if ((cycles + start_delays[i]) % FRAME == 0) aligned = 1'b1;
     if (!aligned)
       bench_fail($sformatf("ADAPT_CYCLES %0d does not end on a frame boundary for the loop delay of any START",
                            cycles));
@@ -781,7 +772,7 @@ module wight_dpd_tb;
     if (addr != COMMAND) return;
     case (wdata)
       CMD_START: begin
-        if (start_count < 16) start_delays[start_count] = current_delay;
+        if (start_count < 64) start_delays[start_count] = current_delay;
         start_count += 1;
         $display("bench: frame cycle %0d, START with loop delay %0d", frame, current_delay);
       end
@@ -921,7 +912,7 @@ module wight_dpd_tb;
       if (!slverr) note_adapt_cycles(rdata);
     end
 
-    // Figures
+    // Print the figures
     if (checked_cycles > 0) begin
       samples_per_cycle = real'(checked_samples) / real'(checked_cycles);
       $display("FIGURE samples_per_cycle %0.3f", samples_per_cycle);

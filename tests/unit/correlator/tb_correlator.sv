@@ -76,6 +76,8 @@ module tb_correlator;
     longint expected_sums [0:127];
 
     // Model the SRAM wrappers
+    // Read data and stimulus change 0.1 ns after the edge. The unit runs on
+    // a gated clock, and Verilator orders that clock after the NBAs of clk.
     reg [63:0] macro_out [0:4];
     reg macro_valid [0:4];
 
@@ -90,20 +92,23 @@ module tb_correlator;
         macro_out[2] <= capture_memory[2][obs_addr];
         macro_out[3] <= capture_memory[3][obs_addr];
         macro_out[4] <= sum_memory[sum_addr];
-        if (macro_valid[0]) input_rdata0 <= macro_out[0];
-        if (macro_valid[1]) input_rdata1 <= macro_out[1];
-        if (macro_valid[2]) obs_rdata2 <= macro_out[2];
-        if (macro_valid[3]) obs_rdata3 <= macro_out[3];
-        if (macro_valid[4]) sum_rdata <= macro_out[4];
+        if (macro_valid[0]) input_rdata0 <= #0.1 macro_out[0];
+        if (macro_valid[1]) input_rdata1 <= #0.1 macro_out[1];
+        if (macro_valid[2]) obs_rdata2 <= #0.1 macro_out[2];
+        if (macro_valid[3]) obs_rdata3 <= #0.1 macro_out[3];
+        if (macro_valid[4]) sum_rdata <= #0.1 macro_out[4];
         if (sum_ce && sum_we) sum_memory[sum_addr] <= sum_wdata;
     end
 
     // Count cycles and check port rules
     integer cycle = 0;
-    integer errors = 0;
+    integer port_errors = 0;
+    integer reported_port_errors = 0;
+    integer failed_tests = 0;
     integer last_read [0:3];
     integer window_open = 0;
     integer sum_writes = 0;
+    integer sum_reads = 0;
     integer capture_reads = 0;
 
     initial begin
@@ -122,44 +127,54 @@ module tb_correlator;
         if (rst_n) begin
             if (input_ce !== obs_ce || input_addr !== obs_addr) begin
                 $display("FAIL cycle %0d: input and observation reads differ", cycle);
-                errors = errors + 1;
+                port_errors = port_errors + 1;
             end
             for (int m = 0; m < 2; m++) begin
                 if (input_ce[m] === 1'b1) begin
                     capture_reads = capture_reads + 1;
                     if (cycle - last_read[m] < 4) begin
                         $display("FAIL cycle %0d: C%0d read twice within four cycles", cycle, m);
-                        errors = errors + 1;
+                        port_errors = port_errors + 1;
                     end
                     last_read[m] = cycle;
                 end
             end
             if (input_ce === 2'b11) begin
                 $display("FAIL cycle %0d: C0 and C1 read together", cycle);
-                errors = errors + 1;
+                port_errors = port_errors + 1;
             end
             if ((input_ce !== 2'b00 || sum_ce !== 1'b0) && !window_open) begin
                 $display("FAIL cycle %0d: memory access outside a pass or clear", cycle);
-                errors = errors + 1;
+                port_errors = port_errors + 1;
             end
             if (sum_ce === 1'b1 && sum_we === 1'b1) begin
                 sum_writes = sum_writes + 1;
             end
+            if (sum_ce === 1'b1 && sum_we === 1'b0) begin
+                sum_reads = sum_reads + 1;
+            end
             if (sum_we === 1'b1 && sum_ce !== 1'b1) begin
                 $display("FAIL cycle %0d: write enable without chip enable", cycle);
-                errors = errors + 1;
+                port_errors = port_errors + 1;
             end
             if (^{input_ce, sum_ce, sum_we, pass_done, clear_done, saturated} === 1'bx) begin
                 $display("FAIL cycle %0d: unknown control output", cycle);
-                errors = errors + 1;
+                port_errors = port_errors + 1;
             end
         end
     end
+
+    task automatic next_cycle;
+        @(posedge clk);
+        #0.1;
+    endtask
 
     // Reference arithmetic
     longint phi [0:2047][0:K-1];
     longint error_term [0:2047];
     bit wrong_expect = 0;
+    bit clamped_high = 0;
+    bit clamped_low = 0;
 
     function automatic longint saturate(longint value, int bits);
         longint high;
@@ -220,6 +235,8 @@ module tb_correlator;
                 operand = (j < K) ? phi[n][j] : error_term[n];
                 next = total + phi[n][row] * operand;
                 if (next != saturate(next, 40)) clamped = 1;
+                if (next > LIMIT) clamped_high = 1;
+                if (next < -LIMIT - 1) clamped_low = 1;
                 total = saturate(next, 40);
             end
             expected_sums[row * N + j] = total;
@@ -300,9 +317,10 @@ module tb_correlator;
         integer started;
         integer writes_before;
         integer reads_before;
+        integer sum_reads_before;
         bit clamped;
         failures = 0;
-        @(posedge clk);
+        next_cycle;
         pass_start <= 1'b1;
         pass_row <= row;
         pass_load <= load;
@@ -310,12 +328,13 @@ module tb_correlator;
         window_open = 1;
         writes_before = sum_writes;
         reads_before = capture_reads;
-        @(posedge clk);
+        sum_reads_before = sum_reads;
+        next_cycle;
         pass_start <= 1'b0;
         pass_row <= 4'hx;
         pass_load <= 1'bx;
         while (pass_done !== 1'b1) begin
-            @(posedge clk);
+            next_cycle;
             if (cycle - started > T_PASS + 10) begin
                 $display("  pass %0d: no pass_done", row);
                 failures++;
@@ -329,7 +348,7 @@ module tb_correlator;
             end
         end
         flag = saturated;
-        if (cycle - started != T_PASS) begin
+        if (cycle - started != T_PASS - 1) begin
             $display("  pass %0d: pass_done %0d cycles after pass_start", row, cycle - started);
             failures++;
         end
@@ -338,7 +357,7 @@ module tb_correlator;
             $display("  pass %0d: saturated %b, expected %b", row, saturated, clamped);
             failures++;
         end
-        @(posedge clk);
+        next_cycle;
         window_open = 0;
         if (saturated !== 1'b0 || pass_done !== 1'b0) begin
             $display("  pass %0d: done or saturated held past one cycle", row);
@@ -346,6 +365,10 @@ module tb_correlator;
         end
         if (sum_writes - writes_before != N) begin
             $display("  pass %0d: %0d sum writes, expected %0d", row, sum_writes - writes_before, N);
+            failures++;
+        end
+        if (sum_reads - sum_reads_before != (load ? N : 0)) begin
+            $display("  pass %0d: %0d sum reads, expected %0d", row, sum_reads - sum_reads_before, load ? N : 0);
             failures++;
         end
         if (capture_reads - reads_before != 512) begin
@@ -361,6 +384,8 @@ module tb_correlator;
         bit flag;
         total_failures = 0;
         any_flag = 0;
+        clamped_high = 0;
+        clamped_low = 0;
         gain <= gain_value;
         prepare_reference(gain_value);
         for (int row = 0; row < K; row++) begin
@@ -373,15 +398,22 @@ module tb_correlator;
             $display("  %s: no pass clamped", label);
             total_failures++;
         end
+        if (expect_clamp && !(clamped_high && clamped_low)) begin
+            $display("  %s: the sums did not clamp at both limits", label);
+            total_failures++;
+        end
         report(label, total_failures);
     endtask
 
     task automatic report(input string label, input int failures);
-        if (failures == 0 && errors == 0) begin
+        int new_port_errors;
+        new_port_errors = port_errors - reported_port_errors;
+        reported_port_errors = port_errors;
+        if (failures == 0 && new_port_errors == 0) begin
             $display("PASS %s", label);
         end else begin
-            $display("FAIL %s (%0d mismatches, %0d port errors)", label, failures, errors);
-            errors = errors + 1;
+            $display("FAIL %s (%0d mismatches, %0d port errors)", label, failures, new_port_errors);
+            failed_tests = failed_tests + 1;
         end
     endtask
 
@@ -391,25 +423,25 @@ module tb_correlator;
         integer writes_before;
         int failures;
         failures = 0;
-        @(posedge clk);
+        next_cycle;
         clear_start <= 1'b1;
         started = cycle;
         window_open = 1;
         writes_before = sum_writes;
-        @(posedge clk);
+        next_cycle;
         clear_start <= 1'b0;
         while (clear_done !== 1'b1) begin
-            @(posedge clk);
+            next_cycle;
             if (cycle - started > K * N + 10) begin
                 failures++;
                 break;
             end
         end
-        if (cycle - started != K * N + 1) begin
+        if (cycle - started != K * N) begin
             $display("  clear_done %0d cycles after clear_start", cycle - started);
             failures++;
         end
-        @(posedge clk);
+        next_cycle;
         window_open = 0;
         for (int a = 0; a < K * N; a++) expected_sums[a] = 0;
         failures += compare_sums(label);
@@ -428,18 +460,18 @@ module tb_correlator;
         bit clamped;
         longint previous [0:K];
         failures = 0;
-        @(posedge clk);
+        next_cycle;
         pass_start <= 1'b1;
         pass_row <= row;
         pass_load <= 1'b1;
         started = cycle;
         window_open = 1;
         writes_before = sum_writes;
-        @(posedge clk);
+        next_cycle;
         pass_start <= 1'b0;
-        while (cycle - started < at) @(posedge clk);
+        while (cycle - started < at) next_cycle;
         abort <= 1'b1;
-        @(posedge clk);
+        next_cycle;
         abort <= 1'b0;
         window_open = 0;
         // Writes presented up to the abort cycle complete, later ones never start
@@ -449,7 +481,7 @@ module tb_correlator;
             for (int j = at - 2060; j <= K; j++) expected_sums[row * N + j] = previous[j];
         end
         repeat (T_PASS) begin
-            @(posedge clk);
+            next_cycle;
             if (pass_done === 1'b1) begin
                 $display("  pass_done after abort");
                 failures++;
@@ -460,15 +492,16 @@ module tb_correlator;
     endtask
 
     int failures;
+    bit short_flag;
 
     initial begin
         if ($test$plusargs("wrong_expect")) wrong_expect = 1;
         $display("Correlator unit test, MEMORY_DEPTH %0d", MEMORY_DEPTH);
         for (int a = 0; a < 128; a++) sum_memory[a] = 64'd0;
         for (int a = 0; a < 128; a++) expected_sums[a] = 0;
-        repeat (8) @(posedge clk);
+        repeat (8) next_cycle;
         rst_n <= 1'b1;
-        repeat (4) @(posedge clk);
+        repeat (4) next_cycle;
 
         $display("Clearing seeded sums");
         seed_sums(0);
@@ -476,48 +509,57 @@ module tb_correlator;
 
         $display("Running passes from zero on random data");
         fill_capture(0);
-        run_matrix("passes_from_zero", 1'b0, 1500, 1'b0);
+        if ($test$plusargs("short")) begin
+            // Run one pass only, for the four-state simulator
+            gain <= 1500;
+            prepare_reference(1500);
+            run_pass(0, 1'b0, 1'b1, failures, short_flag);
+            failures += compare_sums("one_pass");
+            report("one_pass", failures);
+        end else begin
+            run_matrix("passes_from_zero", 1'b0, 1500, 1'b0);
 
-        $display("Running passes from the stored sums");
-        run_matrix("passes_from_stored", 1'b1, 1500, 1'b0);
+            $display("Running passes from the stored sums");
+            run_matrix("passes_from_stored", 1'b1, 1500, 1'b0);
 
-        $display("Running passes on full-scale data");
-        fill_capture(1);
-        run_matrix("full_scale", 1'b0, 4095, 1'b0);
+            $display("Running passes on full-scale data");
+            fill_capture(1);
+            run_matrix("full_scale", 1'b0, 4095, 1'b0);
 
-        $display("Running passes from sums near both limits");
-        seed_sums(1);
-        run_matrix("saturation", 1'b1, 4095, 1'b1);
+            $display("Running passes from sums near both limits");
+            seed_sums(1);
+            run_matrix("saturation", 1'b1, 4095, 1'b1);
 
-        $display("Aborting in replay and in write-back");
-        fill_capture(0);
-        seed_sums(0);
-        prepare_reference(1500);
-        run_abort("abort_replay", 1, 600);
-        run_abort("abort_write_back", 2, 2064);
-        run_matrix("after_abort", 1'b1, 1500, 1'b0);
+            $display("Aborting in replay and in write-back");
+            fill_capture(0);
+            seed_sums(0);
+            prepare_reference(1500);
+            run_abort("abort_replay", 1, 600);
+            run_abort("abort_write_back", 2, 2064);
+            run_matrix("after_abort", 1'b1, 1500, 1'b0);
 
-        $display("Resetting in mid-pass");
-        @(posedge clk);
-        pass_start <= 1'b1;
-        pass_row <= 0;
-        pass_load <= 1'b0;
-        window_open = 1;
-        @(posedge clk);
-        pass_start <= 1'b0;
-        repeat (1000) @(posedge clk);
-        rst_n <= 1'b0;
-        repeat (32) @(posedge clk);
-        rst_n <= 1'b1;
-        window_open = 0;
-        @(posedge clk);
-        seed_sums(0);
-        run_matrix("after_reset", 1'b1, 1500, 1'b0);
+            $display("Resetting in mid-pass");
+            next_cycle;
+            pass_start <= 1'b1;
+            pass_row <= 0;
+            pass_load <= 1'b0;
+            window_open = 1;
+            next_cycle;
+            pass_start <= 1'b0;
+            repeat (1000) next_cycle;
+            rst_n <= 1'b0;
+            repeat (32) next_cycle;
+            rst_n <= 1'b1;
+            window_open = 0;
+            next_cycle;
+            seed_sums(0);
+            run_matrix("after_reset", 1'b1, 1500, 1'b0);
+        end
 
-        if (errors == 0) begin
+        if (failed_tests == 0 && port_errors == reported_port_errors) begin
             $display("PASS correlator MEMORY_DEPTH %0d", MEMORY_DEPTH);
         end else begin
-            $display("FAIL correlator MEMORY_DEPTH %0d (%0d failed checks)", MEMORY_DEPTH, errors);
+            $display("FAIL correlator MEMORY_DEPTH %0d (%0d failed tests)", MEMORY_DEPTH, failed_tests);
         end
         $finish;
     end

@@ -1,31 +1,26 @@
 #!/bin/sh
-# Forward path unit tests: run.sh [build folder]
-# Set BREAK_EXPECTED=1 to corrupt one expected value in each testbench.
+# Forward path unit tests
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${1:-$root/build/forward/unit}
 mkdir -p "$build"
 rtl="$root/rtl"
-sources="$rtl/dpd_forward.v $rtl/dpd_basis.v $rtl/dpd_coef_bank.v $rtl/dpd_tree.v"
-gate="$build/dpd_clock_gate_model.v"
+sources="$rtl/dpd_forward.v $rtl/dpd_basis.v $rtl/dpd_coef_bank.v $rtl/dpd_tree.v $rtl/dpd_clock_gate.v"
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 status=0
+
+# Stop at once if the kit cell models are missing
+if [ ! -f "$cells" ]; then
+  echo "FAIL forward unit tests: no cell models at $cells"
+  exit 1
+fi
+
+# Corrupt one expected value in each testbench when BREAK_EXPECTED is set
 defines=""
 if [ -n "$BREAK_EXPECTED" ]; then
   defines="-DBREAK_EXPECTED"
   echo "expected values deliberately corrupted"
 fi
-
-# Write a functional clock gate for simulation
-cat > "$gate" <<'MODEL'
-module dpd_clock_gate (input clk, input enable, input scan_en, output gclk);
-  reg enable_latched;
-  always @(*) begin
-    if (!clk)
-      enable_latched = enable | scan_en;
-  end
-  assign gclk = clk & enable_latched;
-endmodule
-MODEL
 
 # Run one testbench and keep its verdict
 run() {
@@ -49,9 +44,9 @@ build_forward() {
   depth=$1
   shift
   echo "building forward testbench, depth $depth"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 3 -CFLAGS -O1 \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --build-jobs 3 -CFLAGS -O1 \
       --Mdir "$build/depth$depth" -GMEMORY_DEPTH=$depth --top-module tb_dpd_forward "$@" \
-      "$here/tb_dpd_forward.v" $sources "$gate" > "$build/depth$depth.build.log" 2>&1; then
+      "$here/tb_dpd_forward.v" $sources "$cells" > "$build/depth$depth.build.log" 2>&1; then
     echo "FAIL forward depth $depth: build error, see $build/depth$depth.build.log"
     status=1
   fi

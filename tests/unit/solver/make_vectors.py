@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import solver  # noqa: E402
 from fixed import to_hex  # noqa: E402
 
-SPEC_SINGULAR_SHIFT = 14
+SPEC_SINGULAR_SHIFT = 13
 
 
 def basis_sums(generator, depth, samples, amplitude, noise):
@@ -102,7 +102,7 @@ def build_cases(depth, seed):
     high_copy = [(1 << 20) - 40] * size
     cases.append(("step_limit", limit, high_copy, 0))
 
-    for name, low, high in (("ratio_below", 1 << 13, 1 << 14), ("ratio_above", 1 << 14, 1 << 15)):
+    for name, low, high in (("ratio_below", 1 << 12, 1 << 13), ("ratio_above", 1 << 13, 1 << 14)):
         sums = pivot_ratio_band(generator, depth, low, high, 4000)
         if sums is not None:
             cases.append((name, sums, identity, 1))

@@ -12,8 +12,8 @@ module tb_solver;
 
     // Cycle counts of the solver, as documented
     localparam T_LOAD = (MEMORY_DEPTH == 3) ? 185 : 89;
-    localparam T_TRI = (MEMORY_DEPTH == 3) ? 2274 : 776;
-    localparam T_BACK = (MEMORY_DEPTH == 3) ? 626 : 349;
+    localparam T_TRI = (MEMORY_DEPTH == 3) ? 2308 : 798;
+    localparam T_BACK = (MEMORY_DEPTH == 3) ? 694 : 393;
 
     reg clk = 1'b0;
     reg rst_n = 1'b0;
@@ -119,6 +119,8 @@ module tb_solver;
     integer      reload_test;
     reg [63:0]   value;
     reg          loaded_checked = 1'b0;
+    reg          copy_from_active = 1'b1;
+    reg [19:0]   stored_step;
     reg          triangle_checked = 1'b0;
 
     task read_value;
@@ -242,20 +244,22 @@ module tb_solver;
         begin
             mismatches = 0;
             for (row = 0; row < K; row = row + 1) begin
-                if (u_sram_w.u_macro.mem[16 * row + 15][19:0] !== case_steps[row]) begin
+                stored_step = u_sram_w.u_macro.mem[16 * row + 15][20] ? -u_sram_w.u_macro.mem[16 * row + 15][19:0] : u_sram_w.u_macro.mem[16 * row + 15][19:0];
+                if (stored_step !== case_steps[row]) begin
                     mismatches = mismatches + 1;
-                    $display("INFO step d[%0d] is %h, expected %h", row, u_sram_w.u_macro.mem[16 * row + 15][19:0], case_steps[row]);
+                    $display("INFO step d[%0d] is %h, expected %h", row, stored_step, case_steps[row]);
                 end
             end
             check(mismatches == 0, "steps differ from the model");
             mismatches = 0;
             for (row = 0; row < K; row = row + 1) begin
-                if (u_dut.u_update.copy[21 * row +: 21] !== case_new_copy[row]) begin
+                if (u_sram_w.u_macro.mem[16 * row + 14][20:0] !== case_new_copy[row]) begin
                     mismatches = mismatches + 1;
-                    $display("INFO copy c[%0d] is %h, expected %h", row, u_dut.u_update.copy[21 * row +: 21], case_new_copy[row]);
+                    $display("INFO copy c[%0d] is %h, expected %h", row, u_sram_w.u_macro.mem[16 * row + 14][20:0], case_new_copy[row]);
                 end
             end
             check(mismatches == 0, "Q2.18 copy differs from the model");
+            check(u_dut.u_update.from_active === 1'b0, "copy still follows the active set after an update");
             check(shadow_count == K, "shadow write count is wrong");
             check(shadow_order, "shadow writes out of order");
             check(shadow_values, "shadow values differ from the model");
@@ -325,21 +329,31 @@ module tb_solver;
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         @(negedge clk);
-        check(u_dut.u_update.copy === {{(21 * (K - 1)){1'b0}}, 21'h040000}, "copy is not the identity after reset");
-        $display("INFO copy after reset %h", u_dut.u_update.copy);
-        check(!busy && !done && !swap_request && !shadow_we && !solver_sum_ce && !work_ce, "outputs not idle after reset");
+        check(u_dut.u_update.from_active === 1'b1, "copy does not follow the active set after reset");
+        check({busy, done, singular, swap_request, shadow_we, solver_sum_ce, work_ce, work_we, phase} === 10'd0, "outputs not idle or unknown after reset");
 
-        // Reload the copy from a random active set
-        if (reload_test != 0) begin
+        // Take the copy from the active set when its low bits are zero, else seed the workspace
+        copy_from_active = 1'b1;
+        for (index = 0; index < K; index = index + 1) begin
+            if (case_copy[index][6:0] != 7'd0) copy_from_active = 1'b0;
+            active_coef[14 * index +: 14] = case_copy[index][20:7];
+            u_sram_w.u_macro.mem[16 * index + 14] = copy_from_active ? $random : case_copy[index];
+        end
+        if (!copy_from_active) begin
             for (index = 0; index < K; index = index + 1) begin
-                active_coef[14 * index +: 14] = $random;
+                u_sram_w.u_macro.mem[16 * index + 14] = case_copy[index];
             end
+            u_dut.u_update.from_active = 1'b0;
+            $display("INFO copy seeded in the workspace");
+        end else if (reload_test != 0) begin
+            u_dut.u_update.from_active = 1'b0;
             reload = 1'b1;
             @(negedge clk);
             reload = 1'b0;
-            for (index = 0; index < K; index = index + 1) begin
-                check(u_dut.u_update.copy[21 * index +: 21] === {active_coef[14 * index +: 14], 7'd0}, "reload did not copy the active set");
-            end
+            check(u_dut.u_update.from_active === 1'b1, "reload did not select the active set");
+            $display("INFO copy reloaded from the active set");
+        end else begin
+            $display("INFO copy taken from the active set after reset");
         end
 
         // Fill the running sums
@@ -352,10 +366,6 @@ module tb_solver;
         bench_sum_ce = 1'b0;
         bench_owns_sums = 1'b0;
 
-        // Seed the copy
-        for (index = 0; index < K; index = index + 1) begin
-            u_dut.u_update.copy[21 * index +: 21] = case_copy[index];
-        end
         step_shift = case_shift;
         repeat (3) @(negedge clk);
 
@@ -415,8 +425,11 @@ module tb_solver;
             check(done_cycle - start_cycle == T_LOAD + T_TRI, "singular done not at T_LOAD + T_TRI");
             check(swap_count == 0, "swap requested on a singular matrix");
             check(shadow_count == 0, "shadow written on a singular matrix");
-            for (index = 0; index < K; index = index + 1) begin
-                check(u_dut.u_update.copy[21 * index +: 21] === case_copy[index], "copy changed on a singular matrix");
+            check(u_dut.u_update.from_active === copy_from_active, "copy source changed on a singular matrix");
+            if (!copy_from_active) begin
+                for (index = 0; index < K; index = index + 1) begin
+                    check(u_sram_w.u_macro.mem[16 * index + 14][20:0] === case_copy[index], "copy changed on a singular matrix");
+                end
             end
         end else begin
             compare_result;
