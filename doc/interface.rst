@@ -178,7 +178,8 @@ Resets
      - 32 ``clk`` cycles, with ``clk`` running
      - Every core register takes its reset value: coefficients back to the
        identity, sequencer idle, flags and interrupts cleared. SRAM contents
-       are kept. An APB access that the core has not yet acknowledged ends
+       are kept, except that the running-sum row of a correlation pass cut by
+       the reset is undefined, as after ABORT. An APB access that the core has not yet acknowledged ends
        with ``apb_pslverr``. One that it has acknowledged completes normally,
        with the data read before the reset. Accesses during the reset, and
        until the reset status has crossed to ``pclk``, end with

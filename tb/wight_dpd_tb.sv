@@ -523,6 +523,66 @@ module wight_dpd_tb;
     wait_irq(1'b1, "after ABORT");
   endtask
 
+  // Drop rst_n at the falling clk edge inside the given frame cycle, so that the core sees the reset from the
+  // second cycle after it.
+  task automatic core_reset_at(input int cycle, input int length);
+    if (frame > cycle) bench_fail($sformatf("core reset set for frame cycle %0d, already at %0d", cycle, frame));
+    while (frame != cycle) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Clear the running sums and read every one back as zero
+  task automatic clear_sums_checked(input string what);
+    logic [31:0] rdata;
+    logic slverr;
+    int reads;
+
+    reg_write(COMMAND, CMD_CLEAR_SUMS, 1'b0);
+    for (reads = 1; ; reads++) begin
+      reg_access(1'b0, STATUS, 32'h0, rdata, slverr);
+      if (slverr) bench_fail($sformatf("STATUS read refused during CLEAR_SUMS %s", what));
+      if (!rdata[0]) break;
+      if (rdata[11:8] !== 4'd8)
+        bench_fail($sformatf("STATUS %08h during CLEAR_SUMS %s, expected PHASE 8", rdata, what));
+      if (reads >= 32) bench_fail($sformatf("CLEAR_SUMS %s still BUSY after %0d STATUS reads", what, reads));
+    end
+    for (int n = 0; n < K * (K + 1); n++) begin
+      reg_expect(SUM + 8 * n, 32'h0, 32'hFFFF_FFFF, 1'b0);
+      reg_expect(SUM + 8 * n + 4, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    end
+    $display("resets: CLEAR_SUMS %s done after %0d STATUS reads, every running sum reads 0", what, reads);
+  endtask
+
+  // Cut the first correlation pass with a core reset that reaches the core exactly cut cycles after pass_start.
+  // At loop delay 0 the capture starts at the boundary B after START, and pass_start comes in cycle B + 1,025.
+  task automatic reset_in_pass(input int cut);
+    int boundary;
+
+    // Seed a sum outside the pass row
+    reg_write(SUM + 8 * 89, 32'h1357_9BDF, 1'b0);
+    reg_write(SUM + 8 * 89 + 4, 32'h5A, 1'b0);
+    reg_write(DELAY, 32'h0, 1'b0);
+    reg_write(CONFIG, 32'h200, 1'b0);
+
+    // Start and cut the pass
+    wait_frame_window();
+    boundary = (frame / FRAME + 1) * FRAME;
+    reg_write(COMMAND, CMD_START, 1'b0);
+    if (frame > boundary - 300) bench_fail($sformatf("START ended in frame cycle %0d, too close to a boundary", frame));
+    $display("resets: frame cycle %0d, core reset set %0d cycles into the first pass", frame, cut);
+    core_reset_at(boundary + 1023 + cut, RESET_CLK_MIN);
+
+    // Check the state after the reset
+    wait_core_ready("core reset in a pass");
+    reg_expect(STATUS, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    reg_expect(SUM + 8 * 89, 32'h1357_9BDF, 32'hFFFF_FFFF, 1'b0);
+    reg_expect(SUM + 8 * 89 + 4, 32'h5A, 32'hFFFF_FFFF, 1'b0);
+    clear_sums_checked($sformatf("after a reset %0d cycles into a pass", cut));
+  endtask
+
   // Directed resets run
   task automatic run_resets();
     logic [31:0] rdata;
@@ -609,6 +669,10 @@ module wight_dpd_tb;
     $display("resets: first access after both resets: pslverr %0d", slverr);
     wait_core_ready("both resets");
     check_reset_values("both resets");
+
+    // Reset the core at the start of a pass and just before its write-back
+    reset_in_pass(0);
+    reset_in_pass(2059);
 
     // Time an undisturbed read
     @(posedge pclk);
