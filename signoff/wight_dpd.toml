@@ -35,3 +35,57 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in before placement and the chains are stitched by placement"
+# Clock and reset pins
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Scan pins, a fifth of their clock period outside the block
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0
+
+# Functional pins keep their budgets in shift mode
+[[timing.port]]
+name = "sample_in*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "dac_out*"
+modes = ["shift"]
+output_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "obs_in*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0

@@ -1,0 +1,106 @@
+# Wight-DPD implementation
+
+NUM_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+RTL_LIST ?= rtl/files.f
+STAGE_TIMEOUT ?= 7200
+export NUM_THREADS FLOW_HOME RTL_LIST
+
+BUILD := build/wight_dpd
+LOGS := $(BUILD)/logs
+STAMP := python3 scripts/stage_stamp.py --timeout $(STAGE_TIMEOUT)
+OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
+SESSION := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+
+.PHONY: all synth floorplan pdn global_place place picture cts route finish \
+	ci-flow ci-early check-floorplan check-demo clean-flow
+
+all: place picture
+
+$(LOGS):
+	mkdir -p $@
+
+# Synthesis
+synth: | $(LOGS)
+	@$(STAMP) $(BUILD)/1_synth.stamp --lists $(RTL_LIST) \
+		--inputs flow/synth.tcl flow/abc_speed.script flow/settings.tcl scripts/unit_cells.py \
+		--settings RTL_LIST=$(RTL_LIST) \
+		--outputs $(BUILD)/1_synth.v --log $(LOGS)/1_synth.log -- \
+		sh -c 'yosys -c flow/synth.tcl && python3 scripts/unit_cells.py $(BUILD)/reports/synth_stat.json $(BUILD)/reports/synth_units.txt'
+
+# Floorplan
+floorplan: synth
+	@$(STAMP) $(BUILD)/2_floorplan.stamp \
+		--inputs $(BUILD)/1_synth.v flow/floorplan.tcl $(SESSION) \
+		--outputs $(BUILD)/2_floorplan.odb --log $(LOGS)/2_floorplan.log -- \
+		$(OPENROAD) flow/floorplan.tcl
+
+# Power grid
+pdn: floorplan
+	@$(STAMP) $(BUILD)/3_pdn.stamp \
+		--inputs $(BUILD)/2_floorplan.odb flow/pdn.tcl $(SESSION) \
+		--outputs $(BUILD)/3_pdn.odb --log $(LOGS)/3_pdn.log -- \
+		$(OPENROAD) flow/pdn.tcl
+
+# Scan swap, global placement and chain stitching
+global_place: pdn
+	@$(STAMP) $(BUILD)/4_1_global_place.stamp \
+		--inputs $(BUILD)/3_pdn.odb flow/global_place.tcl flow/scan.tcl $(SESSION) \
+		--outputs $(BUILD)/4_1_global_place.odb --log $(LOGS)/4_1_global_place.log -- \
+		$(OPENROAD) flow/global_place.tcl
+
+# Repair, legalization and reports
+place: global_place
+	@$(STAMP) $(BUILD)/4_place.stamp \
+		--inputs $(BUILD)/4_1_global_place.odb flow/place.tcl $(SESSION) \
+		--outputs $(BUILD)/4_place.odb --log $(LOGS)/4_place.log -- \
+		$(OPENROAD) flow/place.tcl
+
+# Picture of the placed design, colored by unit
+picture: place
+	$(OPENROAD) flow/picture.tcl
+	python3 flow/picture.py $(BUILD)/reports/4_place_cells.tsv $(BUILD)/reports/4_place.png 1600
+
+# Clock tree and timing repair
+cts: place
+	@$(STAMP) $(BUILD)/5_cts.stamp \
+		--inputs $(BUILD)/4_place.odb flow/cts.tcl $(SESSION) \
+		--outputs $(BUILD)/5_cts.odb --log $(LOGS)/5_cts.log -- \
+		$(OPENROAD) flow/cts.tcl
+
+# Routing
+route: cts
+	@$(STAMP) $(BUILD)/6_route.stamp \
+		--inputs $(BUILD)/5_cts.odb flow/route.tcl $(SESSION) \
+		--outputs $(BUILD)/6_route.odb --log $(LOGS)/6_route.log -- \
+		$(OPENROAD) flow/route.tcl
+
+# Final database, GDS and hand-off views
+finish: route
+	@$(STAMP) $(BUILD)/7_final.stamp \
+		--inputs $(BUILD)/6_route.odb flow/finish.tcl flow/gds.py flow/timing_model.tcl $(SESSION) constraints/func.sdc \
+		--outputs $(BUILD)/7_final.odb $(BUILD)/7_final.gds --log $(LOGS)/7_final.log -- \
+		sh -c '$(OPENROAD) flow/finish.tcl && klayout -b -r flow/gds.py && \
+		MODEL_CORNER=slow $(OPENROAD) flow/timing_model.tcl && \
+		MODEL_CORNER=fast $(OPENROAD) flow/timing_model.tcl && \
+		cp constraints/*.sdc $(BUILD)/'
+
+# CI: flow through global placement with its checks
+ci-flow: global_place
+	CHECK_SDC=constraints/flow.sdc $(OPENROAD) scripts/check_flow.tcl
+	CHECK_SDC=constraints/func.sdc $(OPENROAD) scripts/check_flow.tcl
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+ci-early: global_place
+	signoff run signoff/wight_dpd.toml --early $(BUILD)/4_1_global_place.odb
+
+check-floorplan: place
+	CHECK_ODB=$(BUILD)/4_place.odb CHECK_CELLS=1 $(OPENROAD) scripts/check_flow.tcl
+	CHECK_ODB=$(BUILD)/4_place.odb CHECK_CELLS=1 $(OPENROAD) scripts/check_floorplan.tcl
+
+# Each check must fail on its own bad input
+check-demo: place
+	sh scripts/check_demo.sh
+
+clean-flow:
+	rm -rf $(BUILD) build/flow

@@ -1,0 +1,110 @@
+# Wight-DPD clock tree
+
+set session_corners {slow fast}
+source flow/common.tcl
+load_checkpoint $build_dir/4_place.odb
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the SRAM clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of their wrapper flops. Each SRAM joins its wrapper's leaf net after.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_clocks [list $inst [$pin getNet]]
+    $pin disconnect
+}
+
+# Build the trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -balance_levels
+set_propagated_clock [all_clocks]
+
+# Hang each SRAM on its wrapper's leaf net
+foreach entry $sram_clocks {
+    lassign $entry inst root_net
+    set wrapper [lindex [split [$inst getName] .] 0]
+    set leaf ""
+    foreach flop [$block getInsts] {
+        if {[string match "${wrapper}.*" [$flop getName]] && [string match SDFH* [[$flop getMaster] getName]]} {
+            set leaf [[$flop findITerm CLK] getNet]
+            break
+        }
+    }
+    if {$leaf eq ""} { set leaf $root_net }
+    [$inst findITerm clk] connect $leaf
+    puts "cts: [$inst getName] clocked from [$leaf getName]"
+}
+
+# Re-read the constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup in LVT and RVT first, then with SLVT for what is left
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+unset_dont_use *_SL
+repair_timing -setup -setup_margin $setup_margin
+set_dont_use *_SL
+
+# Hold SLVT to its share of the cells
+# Cells with the most slack go back to LVT first, so the limit costs the
+# least timing.
+proc limit_slvt {limit} {
+    set cells [get_cells *]
+    set slvt [lmap cell $cells {expr {[string match *_SL [get_property $cell ref_name]] ? $cell : [continue]}}]
+    set allowed [expr {int($limit * [llength $cells])}]
+    puts "cts: [llength $slvt] SLVT cells of [llength $cells], [expr {$allowed}] allowed"
+    if {[llength $slvt] <= $allowed} return
+    set ranked {}
+    foreach cell $slvt {
+        set slack 1e9
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set slack [expr {min($slack, [get_property $pin slack_max])}]
+        }
+        lappend ranked [list $cell $slack]
+    }
+    set swapped 0
+    foreach entry [lsort -real -decreasing -index 1 $ranked] {
+        if {[llength $slvt] - $swapped <= $allowed} break
+        set cell [lindex $entry 0]
+        set lvt [string range [get_property $cell ref_name] 0 end-2]L
+        replace_cell $cell [lindex [get_lib_cells */$lvt] 0]
+        incr swapped
+    }
+    puts "cts: returned $swapped SLVT cells to LVT"
+}
+limit_slvt $slvt_limit
+report_cell_usage -verbose
+
+# Repair hold at both corners
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report at both corners
+estimate_parasitics -placement
+with_output_to_variable timing_text {
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+    report_clock_skew
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_checks -path_delay min -group_path_count 5 -format end
+    report_checks -path_delay max -digits 1
+}
+set handle [open $report_dir/5_cts_timing.txt w]
+puts $handle $timing_text
+close $handle
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+write_db $build_dir/5_cts.odb
+puts "cts: wrote $build_dir/5_cts.odb"

@@ -1,0 +1,20 @@
+# Wight-DPD routing
+
+source flow/common.tcl
+load_checkpoint $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
+# Route globally on M2 to M7
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+global_route -congestion_report_file $report_dir/6_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Route in detail
+detailed_route -output_drc $report_dir/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+write_db $build_dir/6_route.odb
+puts "route: wrote $build_dir/6_route.odb"
