@@ -1,6 +1,7 @@
 # Wight-DPD implementation
 
 NUM_THREADS ?= 4
+SIGNOFF_JOBS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 RTL_LIST ?= rtl/files.f
 STAGE_TIMEOUT ?= 7200
@@ -13,7 +14,7 @@ OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 SESSION := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan pdn global_place place picture cts route finish \
-	ci-flow ci-early check-floorplan check-demo clean-flow
+	ci ci-function ci-flow ci-early check-floorplan check-demo clean-flow
 
 all: place picture
 
@@ -99,8 +100,22 @@ check-floorplan: place
 	CHECK_ODB=$(BUILD)/4_place.odb CHECK_CELLS=1 $(OPENROAD) scripts/check_floorplan.tcl
 
 # Each check must fail on its own bad input
-check-demo: place
+check-demo: cts
 	sh scripts/check_demo.sh
+	bash tests/checks/scan_shift_bad.sh
+	bash tests/checks/four_state_bad.sh
+	bash tests/checks/slvt_share_bad.sh
+	bash tests/checks/shift_timing_bad.sh
+	bash tests/checks/clock_report_bad.sh
+
+# CI: bench, coverage and mutants on the RTL, the flow through global
+# placement with its checks, and the early sign-off of the placed database
+ci: ci-function ci-flow ci-early
+	bash scripts/four_state.sh
+
+ci-function:
+	signoff run signoff/wight_dpd.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/ci-function -j $(SIGNOFF_JOBS)
 
 clean-flow:
 	rm -rf $(BUILD) build/flow

@@ -1,0 +1,46 @@
+Runs
+====
+
+Every flow run that decided something has a record beside this table. Times
+are setup and hold worst slack at SS (hold at SS and FF where the stage
+repairs both), with 5% OCV and 27 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01 trial synthesis
+     - 0fb7acd
+     - placement
+     - -548.8
+     - -251.1
+     - 28.6
+     - not run
+     - not run
+     - 5,590 (synthesis)
+   * - 02 logic mapping
+     - 523971f
+     - synthesis, timed unplaced
+     - +90
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,573 (synthesis)
+   * - 03 placement and clock tree
+     - 523971f
+     - CTS
+     - +5.7
+     - 0
+     - +10.9
+     - not run
+     - not run
+     - 6,670 (after CTS)
