@@ -13,8 +13,8 @@ STAMP := python3 scripts/stage_stamp.py --timeout $(STAGE_TIMEOUT)
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 SESSION := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn global_place place picture cts route finish \
-	ci ci-function ci-flow ci-early check-floorplan check-demo clean-flow
+.PHONY: all synth floorplan pdn global_place place picture cts route eco finish \
+	signoff ci ci-function ci-flow ci-early check-floorplan check-demo clean-flow
 
 all: place picture
 
@@ -77,9 +77,16 @@ route: cts
 		$(OPENROAD) flow/route.tcl
 
 # Final database, GDS and hand-off views
-finish: route
+# Timing ECO on the routed database
+eco: route
+	@$(STAMP) $(BUILD)/6_eco.stamp \
+		--inputs $(BUILD)/6_route.odb flow/eco.tcl $(SESSION) \
+		--outputs $(BUILD)/6_eco.odb --log $(LOGS)/6_eco.log -- \
+		$(OPENROAD) flow/eco.tcl
+
+finish: eco
 	@$(STAMP) $(BUILD)/7_final.stamp \
-		--inputs $(BUILD)/6_route.odb flow/finish.tcl flow/gds.py flow/timing_model.tcl $(SESSION) constraints/func.sdc \
+		--inputs $(BUILD)/6_eco.odb flow/finish.tcl flow/gds.py flow/timing_model.tcl $(SESSION) constraints/func.sdc \
 		--outputs $(BUILD)/7_final.odb $(BUILD)/7_final.gds --log $(LOGS)/7_final.log -- \
 		sh -c '$(OPENROAD) flow/finish.tcl && klayout -b -r flow/gds.py && \
 		MODEL_CORNER=slow $(OPENROAD) flow/timing_model.tcl && \
@@ -107,6 +114,13 @@ check-demo: cts
 	bash tests/checks/slvt_share_bad.sh
 	bash tests/checks/shift_timing_bad.sh
 	bash tests/checks/clock_report_bad.sh
+
+# Sign-off: the command on the final database, then the own checks
+signoff: finish
+	status=0; \
+	signoff run signoff/wight_dpd.toml -j $(SIGNOFF_JOBS) || status=1; \
+	bash scripts/own_checks.sh || status=1; \
+	exit $$status
 
 # CI: bench, coverage and mutants on the RTL, the flow through global
 # placement with its checks, and the early sign-off of the placed database

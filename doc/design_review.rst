@@ -125,7 +125,10 @@ the requirements; the design was changed where they held.
      - A project script times mode shift on the final parasitics at SS and FF
        with ``scan_en`` free, and fails on any setup or hold miss or an
        unclocked scan flip-flop.
-     - The shift timing script in ``make signoff`` (not built yet)
+     - ``scripts/shift_timing.tcl`` in ``make signoff``. It was run on a
+       clock-tree database without extracted parasitics, where it failed on
+       hold at FF as expected before the routed ECO; the run on the final
+       database is open
    * - R2-2
      - A Q2.18 copy saturated at 1,048,575 rounds to 8,192, which wraps to
        -4.0 in 14 bits.

@@ -551,7 +551,90 @@ belong to the capture unit while it is busy and to the correlator otherwise. S
 belongs to the correlator during passes and clears, to the solver during its
 load, and to the register file when the sequencer is idle.
 
-Floorplan and power grid
-------------------------
+Floorplan
+---------
 
-See the sections written with the flow.
+The outline is 195.53 x 98.82 um (core 193.37 x 96.66 um, 1.08 um from the
+die on every side), with the long side south. It follows from the synthesized
+area: the standard cells after scan (5,968.6 um2) grown by 8% for repair,
+plus the macros (3,521.2 um2), over 54% less 0.7 points for the tap cells,
+give about 18,700 um2, which at 2:1 is 358 rows of 0.27 um. The placed design
+measured 52% and, after the clock tree and repair, 54%. The outline is fixed
+at RTL freeze from the routed area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place
+     - Orientation
+   * - W (workspace)
+     - North-west corner, flush north
+     - MY, pins facing east
+   * - S (running sums)
+     - 10 um east of W, flush north
+     - R0, pins facing west into channel W
+   * - C0
+     - 10 um west of C1, flush north
+     - MY, pins facing east into channel A
+   * - C1, C2
+     - Back to back, flush north
+     - R0 and MY
+   * - C3
+     - North-east corner, 10 um east of C2
+     - R0, pins facing west into channel B
+
+Every fakeram has its signal pins on one M4 edge. Each 10 um channel faces
+two pin edges, which bring 2 x 139 nets (a capture pair) or 75 + 138 nets
+(W and S) into a 42 um tall channel. A channel holds about 600 vertical
+tracks on M3, M5 and M7 and 8 x 42 um of rows, enough for the wrappers'
+output registers and about five hold buffers a macro input. Macros get a
+1 um halo, cut from the rows, and the channel rows get tap cells at both
+ends so that no cell lies more than 30 um from a tap.
+
+The forward path lies along the south edge under its interleaved sample and
+DAC pins, with the solver and the control logic to the west and the
+correlator between the forward path and the macros. The 65 south pins lie
+on M3 at a 2.93 um pitch in the order of the interface document, and the 104
+west pins on M4 at 0.48 um. The placement picture is in the README.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     - row
+     - Rails
+   * - M5
+     - 0.12
+     - 5.4
+     - Vertical straps, crossing the macros' M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     - Horizontal straps
+   * - M7
+     - 0.544
+     - 21.6
+     - Via stacks
+   * - M8
+     - 1.6
+     - 21.6
+     - Horizontal straps
+   * - M9
+     - 1.6
+     - 21.6
+     - Vertical straps, the block's supply pins
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 one of 0.114 um, because the default via arrays break the spacing
+rules there. M8 and M9 are given a resistance (8.4e-3 and 8.9e-3 ohm a
+square) for the flow's own analysis, since the platform leaves them at zero.
+Signals use M2 to M7 and the clock M4 to M7.

@@ -1,7 +1,7 @@
 # Wight-DPD finishing
 
 source flow/common.tcl
-load_checkpoint $build_dir/6_route.odb
+load_checkpoint $build_dir/6_eco.odb
 
 # Fill and connect
 filler_placement $fill_cells

@@ -145,6 +145,10 @@ set hold_margin 15
 
 # Routing and finishing
 set route_adjustment 0.25
+
+# Routed ECO
+set eco_setup_margin 5
+set eco_hold_margin 10
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # Checks

@@ -89,3 +89,39 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8.0
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin reaches only the first stage of its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1"]
+modes = ["func"]
+reason = "the APB reset pin reaches only the first stage of its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.cross_request", "u_regs.cross_ack", "u_regs.irq", "u_regs.core_ready"]
+reason = "four-phase request and acknowledge, the interrupt level and the core's reset status, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.cross_addr", "u_bridge.cross_write", "u_bridge.cross_wdata"]
+reason = "held by the bridge from before the request rises until the acknowledge returns, and taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cross_rdata", "u_regs.cross_error"]
+reason = "loaded by the core a cycle before its acknowledge rises and held while it is high, and taken by the bridge only after the synchronized acknowledge"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word aligned, so the byte address bits are ignored, and the bridge starts an access on apb_psel and ends it with apb_pready, which the master samples only in the access phase"

@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# Own sign-off checks on the final database
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+build=build/wight_dpd
+failed=()
+
+# Run one check and remember a failure
+run_check() {
+    name=$1
+    shift
+    echo "own_checks: $name"
+    if "$@"; then
+        echo "own_checks: $name passed"
+    else
+        echo "own_checks: $name FAILED"
+        failed+=("$name")
+    fi
+}
+
+run_check scan_shift bash scripts/scan_shift.sh $build/7_final.odb $build/scan_chains.txt
+run_check four_state bash scripts/four_state.sh rtl/files.f
+run_check slvt_share scripts/slvt_share.tcl $build/7_final.odb
+run_check floorplan env CHECK_ODB=$build/7_final.odb CHECK_CELLS=1 openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+run_check clock_report scripts/clock_report.tcl $build/7_final.odb $build/7_final.spef
+run_check shift_timing scripts/shift_timing.tcl $build/7_final.odb $build/7_final.spef
+
+if [ ${#failed[@]} -gt 0 ]; then
+    echo "own_checks: FAIL (${failed[*]})"
+    exit 1
+fi
+echo "own_checks: PASS"

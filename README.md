@@ -18,11 +18,62 @@ edge.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from commit 88be8a6: the bench, coverage and mutants from the
+sign-off command's function checks (`make ci-function`), and the physical
+figures from flow run 03 (`make cts`, placement parasitics, not extracted).
+The full sign-off has not been run yet, so the block is not signed off.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup uncertainty 27 ps | WNS +5.7 ps after CTS | run 03, estimated parasitics |
+| Hold at SS and FF | uncertainty 8 ps | WNS +10.9 ps after CTS | run 03, estimated parasitics |
+| Samples per cycle | 2 | 2.0 | bench, `workload` |
+| Forward latency | at most 13 cycles | 11 | bench |
+| Capture end to swap | at most 25,000 cycles | 22,483 measured, 22,860 worst case | bench; specification, section Adaptation sequence and timing |
+| Correlation accumulate | one cycle | one cycle, met after CTS | RTL; run 03 |
+| SLVT share | at most 32% | 0.0% (0 of 45,082) | `scripts/slvt_share.tcl` on run 03 |
+| Utilization | 54% | 54% after CTS | run 03 |
+| Outline | about 2:1 | 195.53 x 98.82 um die | run 03 |
+| Cells | about 51,000 | 45,082 after CTS (40,093 synthesized) | run 03 |
+| Signal layers | M1 to M7, M8 and M9 power | set in the flow; routing not yet signed off | flow settings |
+| Static IR drop | 2% per rail | not run | |
+| South-edge pin order | as written in the interface document | matches | `scripts/check_floorplan.tcl` in CI |
+| Line and branch coverage | 90% | 99.0% and 98.3% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` |
 
 ## Status
 
-STATUS_TEXT
+Closed:
+
+* The specification, interface, integration notes and design review table
+  (doc/), the bit-exact reference model and its cases, and the full RTL at
+  `MEMORY_DEPTH` 3.
+* The self-checking testbench: eight runs, all passing bit-exact on the RTL
+  under the sign-off command, with coverage and mutants at their bars.
+* Constraints by mode and the flow through clock tree synthesis, with the
+  placed design at -29.1 ps and the clock tree at +5.7 ps before routing.
+* CI (`make ci`) on every landing.
+
+Open:
+
+* Routing, GDS, the hand-off views and a full `signoff run`; the block is not
+  signed off. RTL freeze is not declared.
+* The mutant score sits exactly at its bar (26 of 30). The six survivors that
+  remain were analysed and no legal input shows them: a constant in the
+  solver's pivot gain addressing, the bridge's address hold during an APB
+  reset, an SRAM wrapper's read-valid flag (the SRAM holds its output), a clock
+  gate in the update, a CORDIC cell's reset value that is always reloaded, and
+  the capture unit's clock-gate enable, which only saves power.
+* The singular test passes 3 of 100 random single tones on the model, because
+  the 20-bit arithmetic leaves pivot noise close to the smallest genuine
+  pivots (specification, section Singular test).
+* The solver synthesizes to 6,891 cells against its estimate of 4,000.
+* An APB write whose acknowledge meets a core reset can take effect and still
+  end with `apb_pslverr` (interface document, section Resets).
+* The flow's own constraints give `scan_en` an 11-cycle multicycle path; the
+  sign-off modes hold it by case analysis, and no testbench assertion covers
+  the shift protocol yet.
+* No test reads an ACTIVE register in the cycle of a swap.
 
 ## Building and testing
 
