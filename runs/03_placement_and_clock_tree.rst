@@ -61,6 +61,18 @@ or 652 flip-flops each on ``clk`` and 92 on ``pclk``.
      - +10.9 (SS and FF)
      - 54%
 
+From build/wight_dpd/reports/4_place_timing.txt and 5_cts_timing.txt::
+
+    worst slack max -29.1
+    tns max -1130.5
+    u_solver.u_cell0.p[25]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  838.03  867.15  -29.12 (VIOLATED)
+    u_solver.u_pivot.g_entry[0].entry[17]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  828.17  854.41  -26.23 (VIOLATED)
+
+    worst slack max 5.7
+    tns max 0.0
+    worst slack min 10.9
+    u_solver.u_pivot.g_entry[7].entry[17]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1280.62 1274.93    5.69 (MET)
+
 The worst placed paths end in the solver's pivot-row registers and the
 CORDIC cell's linear-mode accumulator (``u_solver.u_cell0.p``), both about
 30 ps short. Repair after the clock tree closed them without SLVT cells. The

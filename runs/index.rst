@@ -44,3 +44,12 @@ repairs both), with 5% OCV and 27 ps setup uncertainty.
      - not run
      - not run
      - 6,670 (after CTS)
+   * - 04 route and ECO
+     - f0f546c
+     - detailed route; ECO stopped
+     - -8.8
+     - -0.054
+     - +2.6
+     - 0
+     - 0
+     - 6,670 (after CTS)

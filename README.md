@@ -18,7 +18,7 @@ edge.
 
 ## Targets and results
 
-Figures come from commit 88be8a6: the bench, coverage and mutants from the
+Figures come from commit 88be8a6 (run 04 from f0f546c): the bench, coverage and mutants from the
 sign-off command's function checks (`make ci-function`), and the physical
 figures from flow run 03 (`make cts`, placement parasitics, not extracted).
 The full sign-off has not been run yet, so the block is not signed off.
@@ -35,7 +35,8 @@ The full sign-off has not been run yet, so the block is not signed off.
 | Utilization | 54% | 54% after CTS | run 03 |
 | Outline | about 2:1 | 195.53 x 98.82 um die | run 03 |
 | Cells | about 51,000 | 45,082 after CTS (40,093 synthesized) | run 03 |
-| Signal layers | M1 to M7, M8 and M9 power | set in the flow; routing not yet signed off | flow settings |
+| Signal layers | M1 to M7, M8 and M9 power | routed on M2 to M7, 0 router violations | run 04 |
+| Routed timing, extracted, SS and FF | setup and hold 0 | setup -8.8 ps (TNS -54 ps), hold +2.6 ps before the ECO | run 04 |
 | Static IR drop | 2% per rail | not run | |
 | South-edge pin order | as written in the interface document | matches | `scripts/check_floorplan.tcl` in CI |
 | Line and branch coverage | 90% | 99.0% and 98.3% | sign-off `coverage` |
@@ -56,8 +57,12 @@ Closed:
 
 Open:
 
-* Routing, GDS, the hand-off views and a full `signoff run`; the block is not
-  signed off. RTL freeze is not declared.
+* The routed ECO stage stops with DRT-0206 (run 04), so 37 setup endpoints
+  remain short by at most 8.8 ps on the routed database. GDS, the hand-off
+  views and a full `signoff run` have not been run; the block is not signed
+  off. RTL freeze is not declared. On the clock-tree database the sign-off
+  command's size, equivalence, gate simulation, structure and crossings checks
+  passed (`--only`, not a sign-off).
 * The mutant score sits exactly at its bar (26 of 30). The six survivors that
   remain were analysed and no legal input shows them: a constant in the
   solver's pivot gain addressing, the bridge's address hold during an APB
