@@ -79,6 +79,9 @@ Open:
   sign-off modes hold it by case analysis, and no testbench assertion covers
   the shift protocol yet.
 * No test reads an ACTIVE register in the cycle of a swap.
+* The solver's modules each carry their own copy of the prefix-adder
+  function, written so when synthesis mapped module by module; with flat
+  mapping one shared module would do.
 
 ## Building and testing
 
