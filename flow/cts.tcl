@@ -4,6 +4,8 @@ set session_corners {slow fast}
 source flow/common.tcl
 load_checkpoint $build_dir/4_place.odb
 set block [ord::get_db_block]
+# Drives each SRAM's clock pin alone
+set sram_clock_buffer BUFx12_ASAP7_75t_R
 
 # Estimate clock wires on M5
 set_wire_rc -clock -layer $clock_wire_layer
@@ -24,7 +26,19 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
 
-# Hang each SRAM on its wrapper's leaf net
+# Give each SRAM a clock buffer of its own, fed from the net above its
+# wrapper's leaf buffer and placed at the SRAM's clock pin
+# The SRAM clock pin carries 25 fF. Hung on a leaf net beside ten flops, it
+# saw 125 ps of slew at SS, against 60 ps allowed at typical. A buffer beside
+# the pin, one level below the leaf buffer's input, keeps the SRAM at about
+# the leaf flops' insertion delay.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach entry $sram_clocks {
     lassign $entry inst root_net
     set wrapper [lindex [split [$inst getName] .] 0]
@@ -35,9 +49,29 @@ foreach entry $sram_clocks {
             break
         }
     }
-    if {$leaf eq ""} { set leaf $root_net }
-    [$inst findITerm clk] connect $leaf
-    puts "cts: [$inst getName] clocked from [$leaf getName]"
+    if {$leaf eq ""} { error "cts: no flop of $wrapper to take the clock from" }
+    # The leaf buffer and the net feeding it; the chain up to the port holds
+    # buffers only, so the SRAM stays on the free-running clock.
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "cts: the leaf net [$leaf getName] of $wrapper is not driven by a clock buffer"
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$wrapper]
+    set net [odb::dbNet_create $block clk_sram_$wrapper]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    set pin_box [[$inst findITerm clk] getBBox]
+    set core [$block getCoreArea]
+    set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+    set x [expr {$side > 0 ? [$pin_box xMax] + 1000 : [$pin_box xMin] - 1000 - [$sram_buffer_master getWidth]}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$sram_buffer_master getWidth]))}]
+    set y [expr {[$pin_box yMin]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$inst getName] clocked by [$buffer getName] from [$upper getName], above leaf [$leaf getName]"
 }
 
 # Re-read the constraints against the built tree

@@ -19,15 +19,61 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Each signal net's pins, with their cells' master, place and orientation
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend terms [list PIN [$bterm getName]]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+set block [ord::get_db_block]
+set pins_before [net_pins $block]
+
 # Repair setup, then hold, on the routed parasitics
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement
+
+# Count the nets whose pins were added, removed, resized or moved
+set pins_after [net_pins $block]
+set changed 0
+dict for {name terms} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} { incr changed }
+}
+puts "eco: [dict size $pins_after] signal nets, $changed with changed pins"
 global_route -end_incremental
 
-# Route the changed nets
+# Take the wires off every signal net and route again along the guides
+# A detailed route of the changed nets alone, over the wires read back from
+# the database, met every old wire as an obstacle (1.4 million violations in
+# its first pass) and stopped at its connectivity check. The guides of the
+# unchanged nets stay as global routing left them, so their routes change
+# little.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: wires taken off $destroyed nets"
+
+# Route the nets
 detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
 write_db $build_dir/6_eco.odb
 puts "eco: wrote $build_dir/6_eco.odb"

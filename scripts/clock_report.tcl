@@ -25,7 +25,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
     file mkdir $work
     set rows {}
     set failed {}
-    foreach corner {SS FF} {
+    foreach corner {SS TT FF} {
         puts "clock_report: $corner corner on $database[expr {$spef ne "" ? " with $spef" : ", parasitics estimated from placement"}]"
         set ::env(CHECK_CORNER) $corner
         set session [open "|timeout 1800 openroad -exit -no_init -threads 2 $script 2>@1" r]
@@ -51,6 +51,8 @@ if {![info exists ::env(CHECK_CORNER)]} {
     puts $table "Parasitics: [expr {$spef ne "" ? $spef : "estimated from placement"}], constraints: $sdc"
     puts $table "Latency is the rise arrival at each sink, midway between early and late."
     puts $table "Skew is the largest minus the smallest of those over the sinks of one clock."
+    puts $table "For port_regs (registers on port paths), mean_ps is the mean over all the clock's registers and"
+    puts $table "skew_ps is the largest offset of a port register from it."
     puts $table ""
     puts $table $header
     foreach row $rows {
@@ -62,13 +64,15 @@ if {![info exists ::env(CHECK_CORNER)]} {
     foreach row $rows {
         puts [format "%-6s %-6s %-10s %6s %9s %9s %9s %9s %11s" {*}$row]
     }
-    if {[llength $failed]} { fail "no figures at [join $failed { and }]" }
+    if {[llength $failed]} { fail "misses or missing figures at [join $failed { and }] (see the lines above and $work)" }
     puts "clock_report: PASS"
     exit 0
 }
 
 # Read the corner's views and the design
 set corner $::env(CHECK_CORNER)
+# Slew at registers' and SRAMs' clock pins at the typical corner, ps
+set clock_pin_slew_limit 60
 suppress_message STA 1212
 foreach lib [cell_libs $corner {L R SL}] {
     read_liberty $lib
@@ -184,6 +188,63 @@ foreach clock {clk pclk} {
         continue
     }
 
+    # Registers on port paths against the mean arrival at the registers
+    # The window is 5% of the period or 30 ps, whichever is larger, from the
+    # mean rise arrival over the clock's flip-flops, as the port budgets
+    # count from that mean.
+    set register_latencies {}
+    set register_pins {}
+    foreach pin $registers {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq "" || abs($late) > 1e6} continue
+        dict set register_pins [get_full_name $pin] [expr {($early + $late) / 2.0}]
+        lappend register_latencies [expr {($early + $late) / 2.0}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+    set period [get_property [get_clocks $clock] period]
+    set window [expr {max(0.05 * $period, 30.0)}]
+    set data_inputs [lmap port [all_inputs -no_clocks] {
+        expr {[regexp {^(rst_n|presetn|scan_)} [get_full_name $port]] ? [continue] : $port}}]
+    set data_outputs [lmap port [all_outputs] {
+        expr {[regexp {^scan_} [get_full_name $port]] ? [continue] : $port}}]
+    set port_clock_pins {}
+    set port_pins [concat \
+        [get_fanout -from $data_inputs -endpoints_only -flat] \
+        [get_fanin -to $data_outputs -startpoints_only -flat]]
+    foreach pin $port_pins {
+        if {[get_property $pin is_port]} continue
+        foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK"] {
+            lappend port_clock_pins [get_full_name $clock_pin]
+        }
+    }
+    set port_latencies {}
+    set outside 0
+    set worst_offset 0
+    foreach name [lsort -unique $port_clock_pins] {
+        if {![dict exists $register_pins $name]} continue
+        set latency [dict get $register_pins $name]
+        lappend port_latencies $latency
+        set offset [expr {$latency - $mean}]
+        if {abs($offset) > abs($worst_offset)} { set worst_offset $offset }
+        if {abs($offset) > $window} {
+            if {$outside < 5} { puts "clock_report: $corner $name arrives [format %+.1f $offset] ps from the mean of $clock, outside the window of [format %.1f $window] ps" }
+            incr outside
+        }
+    }
+    if {[llength $port_latencies] == 0} {
+        puts "clock_report: $corner $clock has no register on a port path"
+    } else {
+        puts "clock_report: row [list $corner $clock port_regs [llength $port_latencies] \
+            [format %.1f [tcl::mathfunc::min {*}$port_latencies]] [format %.1f $mean] \
+            [format %.1f [tcl::mathfunc::max {*}$port_latencies]] [format %+.1f $worst_offset] -]"
+        puts "clock_report: $corner $clock [llength $port_latencies] port registers, worst [format %+.1f $worst_offset] ps from the register mean of [format %.1f $mean] ps, window [format %.1f $window] ps"
+        if {$outside} {
+            puts "clock_report: $corner $clock has $outside port registers outside the port skew window"
+            set status 1
+        }
+    }
+
     # Slew at every pin of the tree
     set worst_slew 0
     set worst_pin ""
@@ -207,6 +268,26 @@ foreach clock {clk pclk} {
     if {$over} {
         puts "clock_report: $corner $clock has $over pins over its clock-path slew limit of $limit ps"
         set status 1
+    }
+
+    # Slew at the registers' and SRAMs' clock pins against the specification's
+    # limit, which holds at the typical corner
+    if {$corner eq "TT"} {
+        set sink_over 0
+        set sink_worst 0
+        foreach pin [concat $registers $macros] {
+            set slew [get_property $pin slew_max]
+            set sink_worst [expr {max($sink_worst, $slew)}]
+            if {$slew > $clock_pin_slew_limit} {
+                if {$sink_over < 5} { puts "clock_report: $corner [get_full_name $pin] clock-pin slew [format %.1f $slew] ps over $clock_pin_slew_limit ps" }
+                incr sink_over
+            }
+        }
+        puts "clock_report: $corner $clock worst clock-pin slew [format %.1f $sink_worst] ps at registers and SRAMs, limit $clock_pin_slew_limit ps"
+        if {$sink_over} {
+            puts "clock_report: $corner $clock has $sink_over clock pins over the clock-pin slew limit"
+            set status 1
+        }
     }
 }
 exit $status
