@@ -115,11 +115,16 @@ check-demo: cts
 	bash tests/checks/shift_timing_bad.sh
 	bash tests/checks/clock_report_bad.sh
 
-# Sign-off: the command on the final database, then the own checks
+# Sign-off: the command on the final database, and the own checks beside it
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: finish
-	status=0; \
-	signoff run signoff/wight_dpd.toml -j $(SIGNOFF_JOBS) || status=1; \
-	bash scripts/own_checks.sh || status=1; \
+	@mkdir -p build/checks
+	@status=0; \
+	bash scripts/own_checks.sh > build/checks/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/wight_dpd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || status=1; \
+	cat build/checks/own_checks.log; \
 	exit $$status
 
 # CI: bench, coverage and mutants on the RTL, the flow through global

@@ -4,7 +4,14 @@ source flow/common.tcl
 load_checkpoint $build_dir/6_eco.odb
 
 # Fill and connect
-filler_placement $fill_cells
+# Each threshold flavor has its own implant, so every flavor needs its fillers.
+set fill_masters {}
+foreach cell $fill_cells {
+    foreach flavor {R L SL} {
+        lappend fill_masters [regsub {_R$} $cell _$flavor]
+    }
+}
+filler_placement $fill_masters
 global_connect
 check_placement
 

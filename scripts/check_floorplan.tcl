@@ -288,9 +288,15 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend layer_problems "[$net getName] routes on [[$shape getTechLayer] getName]"; break }
+    # Walk the wire's encoded segments and vias, layer by layer
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            lappend layer_problems "[$net getName] routes on [$layer getName]"
+            break
+        }
     }
 }
 verdict routing_layers [expr {[llength $layer_problems] == 0}] "signals $signal_layers, supplies to $pdn_pin_layer; [join [lrange $layer_problems 0 4] {; }]"
