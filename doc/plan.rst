@@ -554,13 +554,12 @@ load, and to the register file when the sequencer is idle.
 Floorplan
 ---------
 
-The outline is 195.53 x 98.82 um (core 193.37 x 96.66 um, 1.08 um from the
+The outline is 195.97 x 99.09 um (core 193.81 x 96.93 um, 1.08 um from the
 die on every side), with the long side south. It follows from the synthesized
-area: the standard cells after scan (5,968.6 um2) grown by 8% for repair,
-plus the macros (3,521.2 um2), over 54% less 0.7 points for the tap cells,
-give about 18,700 um2, which at 2:1 is 358 rows of 0.27 um. The placed design
-measured 52% and, after the clock tree and repair, 54%. The outline is fixed
-at RTL freeze from the routed area.
+area: the standard cells after scan grown by 8% for repair, plus the macros
+(3,521.2 um2), over 54% less 0.7 points for the tap cells, at 2:1 in rows of
+0.27 um. Routed and repaired, the design fills 54.2% of the core (run 05).
+The outline is frozen with the RTL (section RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -638,3 +637,31 @@ and M9 one of 0.114 um, because the default via arrays break the spacing
 rules there. M8 and M9 are given a resistance (8.4e-3 and 8.9e-3 ohm a
 square) for the flow's own analysis, since the platform leaves them at zero.
 Signals use M2 to M7 and the clock M4 to M7.
+
+RTL freeze
+----------
+
+The RTL is frozen with ``MEMORY_DEPTH`` 3, the largest depth that the
+specification allows, which comes nearest the planned 51,000 cells. Flow run
+05 gives the frozen figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells, synthesized
+     - 40,087
+   * - Cells, placed after scan, clock tree and repair
+     - 44,820
+   * - Die
+     - 195.97 x 99.09 um (1.98:1, long side south)
+   * - Core
+     - 193.81 x 96.93 um
+   * - Standard cells and macros over the core
+     - 54.2%
+
+The south-edge pin order is that of the Wight-DPD interface document,
+section Pin placement; the floorplan check compares the placed pins with it.
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.

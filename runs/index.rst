@@ -3,7 +3,8 @@ Runs
 
 Every flow run that decided something has a record beside this table. Times
 are setup and hold worst slack at SS (hold at SS and FF where the stage
-repairs both), with 5% OCV and 27 ps setup uncertainty.
+repairs both), with 5% OCV and 27 ps setup uncertainty. runs/signoff.csv holds
+the figures of the last full sign-off run, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -53,3 +54,12 @@ repairs both), with 5% OCV and 27 ps setup uncertainty.
      - 0
      - 0
      - 6,670 (after CTS)
+   * - 05 SRAM clocks, repair at global route, ECO, sign-off
+     - ca70f15, df492e6
+     - GDS and full sign-off (FAIL: ir, electrical)
+     - +3.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,588 (final, no fill or taps)

@@ -12,35 +12,55 @@ APB register port on its own clock.
 
 ![Placed Wight-DPD](doc/images/placement.png)
 
-The picture shows the placed block: SRAMs in grey along the north edge, unit
-registers in colour, and the sample, DAC and observation pins on the south
-edge.
+The picture shows the final block of run 05, drawn by flow/picture.py from
+its final database: the SRAMs in dark grey along the north edge, logic and
+fill in light grey, unit registers in colour, and the sample, DAC and
+observation pins on the south edge.
 
 ## Targets and results
 
-Figures come from commit 88be8a6 (run 04 from f0f546c): the bench, coverage and mutants from the
-sign-off command's function checks (`make ci-function`), and the physical
-figures from flow run 03 (`make cts`, placement parasitics, not extracted).
-The full sign-off has not been run yet, so the block is not signed off.
+Figures come from flow run 05 (clock tree, routing and ECO from commit
+ca70f15, finishing from df492e6) and the full sign-off run on its final
+database (`make signoff SIGNOFF_ARGS=--record`, recorded in
+runs/signoff.csv). The verdict was **SIGNOFF FAIL**: 26 checks passed, and
+`electrical` and `ir` failed. Both misses now stand in signoff/pending; the
+run has not been repeated with that list. The block is not signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup uncertainty 27 ps | WNS +5.7 ps after CTS | run 03, estimated parasitics |
-| Hold at SS and FF | uncertainty 8 ps | WNS +10.9 ps after CTS | run 03, estimated parasitics |
-| Samples per cycle | 2 | 2.0 | bench, `workload` |
-| Forward latency | at most 13 cycles | 11 | bench |
+| Core clock at SS, 5% OCV, extracted | 888.9 ps, setup uncertainty 27 ps | setup WNS +3.4 ps (func and shift, SS) | sign-off `slack`, run 05 |
+| Hold at SS, TT and FF | uncertainty 8 ps | WNS +7.1 ps (FF) | sign-off `slack`, run 05 |
+| Clock tree | clock-pin slew 60 ps at TT, port registers within 5% of the period | 23.4 ps; port skew 28.9 ps; skew 89.6 ps, insertion 424 ps at SS | sign-off `clocks`; `scripts/clock_report.tcl` |
+| Samples per cycle | 2 | 2.0 | sign-off `bench`, `workload` |
+| Forward latency | at most 13 cycles | 11 | sign-off `bench` |
 | Capture end to swap | at most 25,000 cycles | 22,483 measured, 22,860 worst case | bench; specification, section Adaptation sequence and timing |
-| Correlation accumulate | one cycle | one cycle, met after CTS | RTL; run 03 |
-| SLVT share | at most 32% | 0.0% (0 of 45,082) | `scripts/slvt_share.tcl` on run 03 |
-| Utilization | 54% | 54% after CTS | run 03 |
-| Outline | about 2:1 | 195.53 x 98.82 um die | run 03 |
-| Cells | about 51,000 | 45,082 after CTS (40,093 synthesized) | run 03 |
-| Signal layers | M1 to M7, M8 and M9 power | routed on M2 to M7, 0 router violations | run 04 |
-| Routed timing, extracted, SS and FF | setup and hold 0 | setup -8.8 ps (TNS -54 ps), hold +2.6 ps before the ECO | run 04 |
-| Static IR drop | 2% per rail | not run | |
-| South-edge pin order | as written in the interface document | matches | `scripts/check_floorplan.tcl` in CI |
-| Line and branch coverage | 90% | 99.0% and 98.3% | sign-off `coverage` |
+| SLVT share | at most 32% | 0.0% (0 of 44,820) | `scripts/slvt_share.tcl`, run 05 |
+| Utilization | 54% | 54.2% | sign-off `placement`, run 05 |
+| Outline | about 2:1 | 195.97 x 99.09 um die, 1.98:1 | run 05 |
+| Cells | about 51,000 | 44,820 placed (40,087 synthesized) | sign-off `placement`, `size` |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7, 0 router violations, 0 DRC | sign-off `routing`, `drc` |
+| Static IR drop | 2% per rail | **3.67% VSS, 2.39% VDD (miss)** | sign-off `ir`, run 05 |
+| Slew, capacitance, fanout | Liberty and SDC limits | **12 pins of one tie net at 4.5 ns (miss)** | sign-off `electrical`, run 05 |
+| South-edge pin order | as written in the interface document | matches | `scripts/check_floorplan.tcl` |
+| Line and branch coverage | 90% | 99.0% and 98.3% | sign-off `coverage`, in CI |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` |
+| Power (workload, TT) | none | 56.7 mW, 34.9 mW of it in the SRAMs | sign-off `power` |
+
+The own checks of `make signoff` on run 05: scan shift through all nine
+chains, four-state reset simulation, SLVT share, clock report (insertion
+delay, skew, port registers and clock-pin slew at SS, TT and FF) and shift
+timing passed. The floorplan check failed on a script fault in its
+routing-layer walk; the fixed script (df492e6) passed on the same database
+when run alone afterwards.
+
+## RTL freeze
+
+The RTL is frozen at commit ca70f15 with `MEMORY_DEPTH` 3: 40,087 cells
+synthesized, 44,820 placed after scan, the clock tree and repair (run 05),
+on a 195.97 x 99.09 um die whose standard cells and macros fill 54.2% of the
+core. The south-edge pin order is that of the interface document, section
+Pin placement. From here an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 ## Status
 
@@ -48,22 +68,29 @@ Closed:
 
 * The specification, interface, integration notes and design review table
   (doc/), the bit-exact reference model and its cases, and the full RTL at
-  `MEMORY_DEPTH` 3.
+  `MEMORY_DEPTH` 3, now frozen.
 * The self-checking testbench: eight runs, all passing bit-exact on the RTL
-  under the sign-off command, with coverage and mutants at their bars.
-* Constraints by mode and the flow through clock tree synthesis, with the
-  placed design at -29.1 ps and the clock tree at +5.7 ps before routing.
-* CI (`make ci`) on every landing.
+  and the final netlist under the sign-off command, with coverage and
+  mutants at their bars (coverage in CI).
+* The flow from synthesis to GDS (run 05): scan with nine chains stitched by
+  placement, clock trees with each SRAM on a buffer of its own, repair at
+  global route, a routed ECO that reroutes along the guides, fill, GDS and
+  hand-off views. Timing, clocks, crossings, equivalence, gate simulation,
+  routing, DRC, LVS (wire trace, no device extraction on this kit), grid and
+  power pass on the final database.
+* `make signoff` runs the sign-off command and the own checks.
 
 Open:
 
-* The routed ECO stage stops with DRT-0206 (run 04), so 37 setup endpoints
-  remain short by at most 8.8 ps on the routed database. GDS, the hand-off
-  views and a full `signoff run` have not been run; the block is not signed
-  off. RTL freeze is not declared. On the clock-tree database the sign-off
-  command's size, equivalence, gate simulation, structure and crossings checks
-  passed (`--only`, not a sign-off).
-* The mutant score sits exactly at its bar (26 of 30). The six survivors that
+* Static IR drop: 3.67% on VSS and 2.39% on VDD at the supply pins of SRAM
+  C3 in the north-east corner, against 2%. The grid needs denser straps over
+  the east SRAMs, which means a new run from the power grid.
+* Slew: synthesis left one TIELO cell for 104 constant inputs across the
+  die, and 12 of them read 4.5 ns. The routed ECO stage splits the tie nets
+  from ccfe40e; that rerun has not finished, so no figure comes from it yet.
+* `make signoff` has run on the build of this session's stages, not from a
+  clean checkout.
+* The mutant score sits close to its bar (26 of 30). The six survivors that
   remain were analysed and no legal input shows them: a constant in the
   solver's pivot gain addressing, the bridge's address hold during an APB
   reset, an SRAM wrapper's read-valid flag (the SRAM holds its output), a clock
@@ -82,6 +109,10 @@ Open:
 * The solver's modules each carry their own copy of the prefix-adder
   function, written so when synthesis mapped module by module; with flat
   mapping one shared module would do.
+* The floorplan check's new routing-layer walk has not yet been run on a bad
+  database (its older form failed on the placed one, which has no wires).
+* The fakeram timing views are typical only; sign-off applies its derate to
+  them and notes the paths as estimates.
 
 ## Building and testing
 
@@ -99,9 +130,10 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `route`, `finish` | One flow stage each, from the previous checkpoint in build/wight_dpd |
+| `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `route`, `eco`, `finish` | One flow stage each, from the previous checkpoint in build/wight_dpd |
 | `make picture` | The placement picture |
 | `make check-floorplan` | Utilization, keep-outs, pin sides and order, macro orientation, chains and layers on the placed database |
+| `make signoff` | The full sign-off run and the own checks on the final database (SIGNOFF_ARGS=--record records the figures) |
 | `make check-demo` | Every own check run once on a bad input, which it must reject |
 | `scripts/run_bench.sh [TEST]` | The testbench under Verilator, outside the sign-off command |
 | `python3 model/gen_cases.py` | Regenerates tests/cases from the reference model |
