@@ -621,15 +621,15 @@ Power grid
      - Horizontal straps
    * - M7
      - 0.544
-     - 21.6
+     - 10.8
      - Via stacks
    * - M8
      - 1.6
-     - 21.6
+     - 10.8
      - Horizontal straps
    * - M9
      - 1.6
-     - 21.6
+     - 10.8
      - Vertical straps, the block's supply pins
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
@@ -637,6 +637,15 @@ and M9 one of 0.114 um, because the default via arrays break the spacing
 rules there. M8 and M9 are given a resistance (8.4e-3 and 8.9e-3 ohm a
 square) for the flow's own analysis, since the platform leaves them at zero.
 Signals use M2 to M7 and the clock M4 to M7.
+
+Run 05 had M7 to M9 at a 21.6 um pitch, and its sign-off read 2.39% of drop
+on VDD and 3.67% on VSS at SRAM C3 in the north-east corner, against the
+specification's 2%: the SRAM's current crossed about 10 um of M6 and M7 to
+the nearest M7 strap. The same routed database with the grid rebuilt at a
+10.8 um pitch on M7 to M9 read 1.02% and 1.29% in the sign-off drop check
+alone; with M8 and M9 halved and M7 left at 21.6 um it read 1.65% and
+3.04%, which names M7 as the narrow part. Run 06 builds this grid from the
+start.
 
 RTL freeze
 ----------

@@ -43,11 +43,6 @@ set pins_before [net_pins $block]
 # Repair setup, then hold, on the routed parasitics
 global_route -start_incremental
 
-# One tie cell beside each load
-# Synthesis leaves one TIELO for 104 constant inputs across the die, whose
-# net the sign-off electrical check read at 4.5 ns of slew.
-repair_tie_fanout -separation 0.5 [lindex $tie_low 0]/[lindex $tie_low 1]
-repair_tie_fanout -separation 0.5 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

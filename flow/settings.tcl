@@ -114,9 +114,14 @@ set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 # still lands on the M4 supply pins.
 set pdn_sram_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.1}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set pdn_m7 {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
-set pdn_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set pdn_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+# M7 to M9 at half the pitch of run 05, whose sign-off drop (3.67% on VSS)
+# sat at SRAM C3: its current crossed 10 um of M6 and M7 to the nearest M7
+# strap. The routed database with this grid rebuilt read 1.02% on VDD and
+# 1.29% on VSS. Signals used 89 um of M7 there, so the straps take no
+# routing that the design needs.
+set pdn_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+set pdn_m8 {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
+set pdn_m9 {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
 # The kit gives M8 and M9 no resistance, which stops grid analysis.
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3

@@ -41,6 +41,7 @@ expect_failure check_floorplan.tcl orientation macros $build/4_place.odb
 expect_failure check_floorplan.tcl chain scan_chains $build/4_place.odb
 expect_failure check_floorplan.tcl sync_end scan_chains $build/4_place.odb
 expect_failure check_floorplan.tcl layers routing_layers $build/4_place.odb
+expect_failure check_floorplan.tcl wire_layer routing_layers $build/4_place.odb
 expect_failure check_floorplan.tcl slvt slvt_share $build/4_place.odb
 
 if [ $status -ne 0 ]; then

@@ -84,6 +84,19 @@ switch $fault {
     }
     sync_end {}
     layers { set signal_layers {M2 M8} }
+    wire_layer {
+        # One signal net gets a wire segment on M8, above the signal layers
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} break
+        }
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        $encoder newPath [$tech findLayer M8] ROUTED
+        $encoder addPoint [expr {[$die xMax] / 4}] [expr {[$die yMax] / 2}]
+        $encoder addPoint [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}]
+        $encoder end
+    }
     slvt {
         set swapped 0
         foreach inst [$block getInsts] {
