@@ -139,6 +139,11 @@ Timing at the ports
      - 2.0 ns input and output delay
    * - ``rst_n``, ``presetn``
      - asynchronous
+   * - ``scan_en`` to ``clk`` and ``pclk``
+     - changes with both clocks stopped, at least 11 core periods (9.78 ns)
+       before the next clock edge
+   * - ``scan_in`` to, ``scan_out`` from the shift clock
+     - a fifth of the 10 ns shift period
 
 Sample timing
 -------------

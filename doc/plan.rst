@@ -464,6 +464,16 @@ the ``clk`` domain, balanced to within one flip-flop, and one chain of the
 ``pclk`` domain's flip-flops alone, stitched by placement. The scan ports are
 declared in the RTL.
 
+Shift and capture run at 100 MHz, and ``scan_en`` changes only while both
+clocks are stopped, at least 11 core periods before the next edge. The
+implementation constraints therefore give paths from ``scan_en`` 11 core
+cycles for setup, so that repair does not build a one-cycle tree to its 5,000
+loads. The sign-off modes hold ``scan_en`` by case analysis and time none of
+these paths. The scan shift simulation asserts the rule at every edge of
+``clk`` and ``pclk`` as it enters shift mode, shifts, leaves it and takes one
+capture edge, and the check fails when the first edge comes 2 ns after
+``scan_en`` rises.
+
 Memories
 --------
 

@@ -62,7 +62,7 @@ grep -v "sorry: ifnone with an edge-sensitive path" "$work/compile.log" | head -
 
 # Simulate
 echo "scan_shift: simulating"
-timeout ${SCAN_SHIFT_TIMEOUT:-900} vvp -n "$work/scan_shift.vvp" 2>&1 | tee "$work/simulation.log"
+timeout ${SCAN_SHIFT_TIMEOUT:-900} vvp -n "$work/scan_shift.vvp" ${SCAN_SHIFT_PLUSARGS:-} 2>&1 | tee "$work/simulation.log"
 status=${PIPESTATUS[0]}
 [ $status -eq 0 ] || fail "simulation stopped with status $status (see $work/simulation.log)"
 grep -q '^scan_shift_tb: PASS$' "$work/simulation.log" || fail "chains do not shift as listed"

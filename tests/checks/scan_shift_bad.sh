@@ -20,7 +20,7 @@ expect_failure() {
         echo "scan_shift_bad: ERROR scan_shift.sh passed on $label"
         status=1
     elif grep -q "$reason" "$work/$label.log"; then
-        grep -E "FAIL|behaves as|matches no length" "$work/$label.log" | head -4 | sed 's/^/    /'
+        grep -E "FAIL|behaves as|matches no length|after scan_en changed" "$work/$label.log" | head -4 | sed 's/^/    /'
         echo "scan_shift_bad: caught $label"
     else
         echo "scan_shift_bad: ERROR scan_shift.sh failed on $label for another reason (see $work/$label.log)"
@@ -68,8 +68,11 @@ timeout 600 openroad -exit -no_init "$work/mixed_clock.tcl" > "$work/mixed_clock
     || { echo "scan_shift_bad: ERROR cannot build the mixed-clock database (see $work/mixed_clock_build.log)"; exit 1; }
 expect_failure mixed_clock "chain 8 FAIL" "$work/mixed_clock.odb" "$chains"
 
+# Clock the first shift 2 ns after scan_en rises
+SCAN_SHIFT_PLUSARGS=+scan_en_lead_ns=2 expect_failure early_scan_en "scan_en FAIL" "$database" "$chains"
+
 if [ $status -ne 0 ]; then
-    echo "scan_shift_bad: FAIL, a broken chain was not caught"
+    echo "scan_shift_bad: FAIL, a broken chain or an early clock edge was not caught"
     exit 1
 fi
-echo "scan_shift_bad: PASS, every broken chain was caught"
+echo "scan_shift_bad: PASS, every broken chain and the early clock edge were caught"

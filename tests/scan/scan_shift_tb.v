@@ -7,9 +7,12 @@ module scan_shift_tb;
     localparam integer MAX_SHIFTS = 4096;
     localparam integer MARGIN = 64;
     localparam integer SNAPSHOTS = 16;
+    localparam real CORE_PERIOD = 0.8889;
+    localparam integer SCAN_EN_CYCLES = 11;
 
     reg        clk = 1'b0;
     reg        pclk = 1'b0;
+    reg        scan_en = 1'b0;
     reg  [8:0] scan_in = 9'd0;
     wire [8:0] scan_out;
     wire [19:0] dac_out;
@@ -29,6 +32,9 @@ module scan_shift_tb;
     integer longest;
     integer failures;
     integer snapshot;
+    real scan_en_lead;
+    real scan_en_changed = -1.0e9;
+    integer scan_en_errors = 0;
 
     // Shift mode, functional inputs held at zero
     wight_dpd dut (
@@ -36,7 +42,7 @@ module scan_shift_tb;
         .pclk        (pclk),
         .rst_n       (1'b1),
         .presetn     (1'b1),
-        .scan_en     (1'b1),
+        .scan_en     (scan_en),
         .scan_in     (scan_in),
         .scan_out    (scan_out),
         .sample_in   (20'd0),
@@ -52,6 +58,19 @@ module scan_shift_tb;
         .apb_pslverr (apb_pslverr),
         .apb_irq     (apb_irq)
     );
+
+    // Check the scan enable protocol
+    // The implementation constraints give paths from scan_en 11 core periods,
+    // so no clock edge may come sooner after scan_en changes.
+    always @(scan_en) scan_en_changed = $realtime;
+    always @(posedge clk or posedge pclk) begin
+        if ($realtime - scan_en_changed < SCAN_EN_CYCLES * CORE_PERIOD) begin
+            if (scan_en_errors < 5)
+                $display("scan_shift_tb: clock edge at %0.3f ns, %0.3f ns after scan_en changed, under %0d core periods",
+                         $realtime, $realtime - scan_en_changed, SCAN_EN_CYCLES);
+            scan_en_errors = scan_en_errors + 1;
+        end
+    end
 
     // Compare one flop with the bit it must hold
     task check_flop(input integer index, input integer position, input value, input [8*200-1:0] name);
@@ -158,6 +177,11 @@ module scan_shift_tb;
             $finish;
         end
 
+        // Enter shift mode with both clocks stopped
+        if (!$value$plusargs("scan_en_lead_ns=%f", scan_en_lead)) scan_en_lead = 10.0;
+        scan_en = 1'b1;
+        #(scan_en_lead);
+
         // Shift chains 0 to 7 on clk, pclk stopped
         $display("scan_shift_tb: shifting chains 0 to 7 on clk for %0d cycles", longest + MARGIN);
         shift(0, 7, longest + MARGIN - SNAPSHOTS, 1'b0);
@@ -181,6 +205,23 @@ module scan_shift_tb;
         // Check the clk chains again, so a clk flop moved by pclk shows
         check_flops(0, 7);
 
+        // Leave shift mode and take one capture edge
+        #(scan_en_lead);
+        scan_en = 1'b0;
+        #(scan_en_lead);
+        clk = 1'b1;
+        #5.0;
+        clk = 1'b0;
+        #1.0;
+        if (scan_en_errors != 0) begin
+            $display("scan_shift_tb: scan_en FAIL, %0d clock edges under %0d core periods after it changed",
+                     scan_en_errors, SCAN_EN_CYCLES);
+            failures = failures + 1;
+        end else begin
+            $display("scan_shift_tb: scan_en ok, every clock edge %0d core periods or more after it changed",
+                     SCAN_EN_CYCLES);
+        end
+
         // Report each chain
         for (chain = 0; chain < 9; chain = chain + 1) begin
             if (output_errors[chain] != 0 || flop_errors[chain] != 0) begin
@@ -195,7 +236,7 @@ module scan_shift_tb;
             end
         end
         if (failures == 0) $display("scan_shift_tb: PASS");
-        else $display("scan_shift_tb: FAIL %0d of 9 chains", failures);
+        else $display("scan_shift_tb: FAIL, %0d failures", failures);
         $finish;
     end
 

@@ -79,6 +79,12 @@ Closed:
   routing, DRC, LVS (wire trace, no device extraction on this kit), grid and
   power pass on the final database.
 * `make signoff` runs the sign-off command and the own checks.
+* The flow's own constraints give `scan_en` an 11-cycle multicycle path
+  (specification, section Clock gating and scan). The scan shift simulation
+  asserts the protocol behind it at every clock edge, and fails when the
+  first shift edge comes 2 ns after `scan_en` rises.
+* The floorplan check's routing-layer walk fails on a signal wire drawn on M8
+  (`make check-demo`).
 
 Open:
 
@@ -102,15 +108,10 @@ Open:
 * The solver synthesizes to 6,891 cells against its estimate of 4,000.
 * An APB write whose acknowledge meets a core reset can take effect and still
   end with `apb_pslverr` (interface document, section Resets).
-* The flow's own constraints give `scan_en` an 11-cycle multicycle path; the
-  sign-off modes hold it by case analysis, and no testbench assertion covers
-  the shift protocol yet.
 * No test reads an ACTIVE register in the cycle of a swap.
 * The solver's modules each carry their own copy of the prefix-adder
   function, written so when synthesis mapped module by module; with flat
   mapping one shared module would do.
-* The floorplan check's new routing-layer walk has not yet been run on a bad
-  database (its older form failed on the placed one, which has no wires).
 * The fakeram timing views are typical only; sign-off applies its derate to
   them and notes the paths as estimates.
 
