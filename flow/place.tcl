@@ -2,13 +2,14 @@
 
 source flow/common.tcl
 load_checkpoint $build_dir/4_1_global_place.odb
-estimate_parasitics -placement
 
-# One tie cell beside each constant input
-# Synthesis maps every constant to one TIELO and one TIEHI; run 05 read
-# 4.5 ns of slew on the TIELO's net of 104 loads across the die.
+# Put one tie cell beside each constant input
+# Synthesis maps every constant to one TIELO and one TIEHI, and run 05 read
+# 4.5 ns of slew on the TIELO's net of 104 loads across the die. The split
+# comes ahead of the parasitic estimate, which it would leave stale.
 repair_tie_fanout -separation 0.5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 0.5 [lindex $tie_high 0]/[lindex $tie_high 1]
+estimate_parasitics -placement
 
 # Buffer ports and repair slew, capacitance and fanout
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
