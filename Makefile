@@ -114,6 +114,7 @@ check-demo: cts
 	bash tests/checks/slvt_share_bad.sh
 	bash tests/checks/shift_timing_bad.sh
 	bash tests/checks/clock_report_bad.sh
+	bash tests/checks/active_swap_bad.sh
 
 # Sign-off: the command on the final database, and the own checks beside it
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.

@@ -935,6 +935,219 @@ module wight_dpd_tb;
     script_done = 1'b1;
   endtask
 
+  // ACTIVE reads across a swap
+  localparam int SWAP_BURST = 8;
+  localparam int SWAP_PHASES = 8;
+  localparam int SWAP_FRAMES = 32;
+
+  realtime clk_rise = 0.0;
+  always @(posedge clk) clk_rise = $realtime;
+
+  int swap_reads = 0;
+  int swap_old_reads = 0;
+  int swap_new_reads = 0;
+  int swap_straddles = 0;
+  int swap_spans = 0;
+
+  task automatic load_shadow(input logic [14*K-1:0] set);
+    for (int i = 0; i < K; i++) reg_write(SHADOW + 4 * i, {18'h0, set[14*i +: 14]}, 1'b0);
+  endtask
+
+  // Time back-to-back ACTIVE reads in pclk cycles, taking the longest
+  task automatic time_active_reads(output int read_pclk);
+    logic [31:0] rdata;
+    logic slverr;
+    bit aborted;
+    realtime start;
+    int length;
+    read_pclk = 0;
+    @(posedge pclk);
+    for (int n = 0; n < 2 * K; n++) begin
+      start = $realtime;
+      apb_transfer(1'b0, ACTIVE + 4 * (n % K), 32'h0, 1'b1, rdata, slverr, aborted);
+      length = $rtoi((($realtime - start) / PCLK_PERIOD) + 0.5);
+      if (length > read_pclk) read_pclk = length;
+    end
+    apb_idle();
+  endtask
+
+  // Request a swap from old_set to new_set and read ACTIVE back to back across its boundary. The burst starts
+  // offset pclk edges after frame cycle boundary - lead, so that successive calls move the boundary through
+  // the reads. A read that starts at or after the boundary must return the new set, and one that ends before
+  // it the old set.
+  task automatic swap_burst(input logic [14*K-1:0] old_set, input logic [14*K-1:0] new_set, input int lead,
+                            input int offset, input int first_index, output real position, output int start_bin,
+                            output int straddle_bin);
+    logic [31:0] rdata;
+    logic slverr;
+    bit aborted;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    int boundary;
+    int index;
+    int start_frame;
+    real start_phase;
+    bit seen_old;
+    bit seen_new;
+
+    // Commit the new set
+    load_shadow(new_set);
+    wait_frame_window();
+    boundary = (frame / FRAME + 1) * FRAME;
+    reg_write(COMMAND, CMD_SWAP, 1'b0);
+    reg_expect(STATUS, 32'h2, 32'h3, 1'b0);
+    if (frame >= boundary - lead)
+      bench_fail($sformatf("SWAP for the boundary at frame cycle %0d done at frame cycle %0d, too late", boundary,
+                           frame));
+
+    // Read across the boundary
+    while (frame < boundary - lead) @(posedge pclk);
+    repeat (offset) @(posedge pclk);
+    seen_old = 1'b0;
+    seen_new = 1'b0;
+    position = 0.0;
+    start_bin = $rtoi(($realtime - clk_rise) / period_ns * SWAP_PHASES);
+    straddle_bin = 0;
+    for (int n = 0; n < SWAP_BURST; n++) begin
+      index = (first_index + n) % K;
+      old_word = sext14(old_set[14*index +: 14]);
+      new_word = sext14(new_set[14*index +: 14]);
+      start_frame = frame;
+      start_phase = ($realtime - clk_rise) / period_ns;
+      apb_transfer(1'b0, ACTIVE + 4 * index, 32'h0, 1'b1, rdata, slverr, aborted);
+      swap_reads += 1;
+      if (start_frame < boundary && frame >= boundary) swap_spans += 1;
+      if (slverr)
+        bench_fail($sformatf("ACTIVE[%0d] read at %0.3f ns, frame cycles %0d to %0d, refused", index, $realtime,
+                             start_frame, frame));
+      if (rdata !== old_word && rdata !== new_word)
+        bench_fail($sformatf("ACTIVE[%0d] read at %0.3f ns, frame cycles %0d to %0d, swap at %0d: got %08h, old %08h, new %08h",
+                             index, $realtime, start_frame, frame, boundary, rdata, old_word, new_word));
+      if (rdata === old_word) begin
+        swap_old_reads += 1;
+        if (seen_new)
+          bench_fail($sformatf("ACTIVE[%0d] read at %0.3f ns, frame cycles %0d to %0d, swap at %0d: old %08h after a new value",
+                               index, $realtime, start_frame, frame, boundary, rdata));
+        if (start_frame >= boundary)
+          bench_fail($sformatf("ACTIVE[%0d] read at %0.3f ns, frame cycles %0d to %0d, swap at %0d: old %08h, new %08h expected",
+                               index, $realtime, start_frame, frame, boundary, rdata, new_word));
+        seen_old = 1'b1;
+      end else begin
+        swap_new_reads += 1;
+        if (frame < boundary)
+          bench_fail($sformatf("ACTIVE[%0d] read at %0.3f ns, frame cycles %0d to %0d, swap at %0d: new %08h, old %08h expected",
+                               index, $realtime, start_frame, frame, boundary, rdata, old_word));
+
+        // Note where the boundary fell in the first new read
+        if (!seen_new) begin
+          position = real'(boundary - start_frame) - start_phase;
+          straddle_bin = $rtoi(start_phase * SWAP_PHASES);
+        end
+        seen_new = 1'b1;
+      end
+    end
+    apb_idle();
+
+    // Fail a burst that missed the boundary
+    if (!seen_old || !seen_new)
+      bench_fail($sformatf("ACTIVE reads from frame cycle %0d to %0d did not straddle the swap at %0d (old %0d, new %0d)",
+                           start_frame, frame, boundary, seen_old, seen_new));
+    swap_straddles += 1;
+    reg_expect(STATUS, 32'h0, 32'h3, 1'b0);
+  endtask
+
+  // Sweep the start of the burst over one read period in pclk edges. With the bench clocks a frame is 182 pclk
+  // cycles plus 0.336 ns, so SWAP_FRAMES swaps at one offset also move the start through a whole pclk period
+  // in clk phase. Back-to-back reads settle to a few clk phases after the first, so only the burst start is
+  // required to reach every phase bin.
+  task automatic check_active_swap();
+    logic [14*K-1:0] set;
+    int read_pclk;
+    int read_cycles;
+    int lead;
+    int sweeps;
+    real position;
+    real earliest;
+    real latest;
+    int start_bin;
+    int straddle_bin;
+    int start_hits [0:SWAP_PHASES-1];
+    int straddle_hits [0:SWAP_PHASES-1];
+    int straddle_bins;
+    int cycle_hits [-64:63];
+    int run_length;
+    int longest_run;
+
+    // Measure the read period
+    reg_expect(STATUS, 32'h0, 32'h3, 1'b0);
+    time_active_reads(read_pclk);
+    read_cycles = $rtoi(read_pclk * PCLK_PERIOD / period_ns) + 1;
+    lead = (SWAP_BURST / 2) * read_cycles + read_cycles / 2;
+    sweeps = read_pclk * SWAP_FRAMES;
+    watchdog_limit = core_cycles + (2 * sweeps + 4) * FRAME + 20000;
+    $display("active_swap: ACTIVE read every %0d pclk cycles (%0d core cycles), %0d swaps with %0d reads each",
+             read_pclk, read_cycles, sweeps, SWAP_BURST);
+
+    // Swap in a random set, the complement of each pattern being the next set
+    for (int i = 0; i < K; i++) begin
+      seq_seed = xorshift(seq_seed);
+      set[14*i +: 14] = seq_seed[13:0];
+    end
+    load_shadow(set);
+    wait_frame_window();
+    reg_write(COMMAND, CMD_SWAP, 1'b0);
+    wait_next_frame();
+    for (int i = 0; i < K; i++) reg_expect(ACTIVE + 4 * i, sext14(set[14*i +: 14]), 32'hFFFF_FFFF, 1'b0);
+
+    // Swap to the complement and back across the sweep
+    for (int b = 0; b < SWAP_PHASES; b++) begin
+      start_hits[b] = 0;
+      straddle_hits[b] = 0;
+    end
+    for (int c = -64; c < 64; c++) cycle_hits[c] = 0;
+    earliest = 1.0e9;
+    latest = -1.0e9;
+    for (int s = 0; s < sweeps; s++) begin
+      swap_burst(set, ~set, lead, (s / SWAP_FRAMES) % read_pclk, s % K, position, start_bin, straddle_bin);
+      set = ~set;
+      start_hits[start_bin % SWAP_PHASES] += 1;
+      straddle_hits[straddle_bin % SWAP_PHASES] += 1;
+      if (position < earliest) earliest = position;
+      if (position > latest) latest = position;
+      if (position >= -64.0 && position < 64.0) cycle_hits[$floor(position)] += 1;
+      if (s % SWAP_FRAMES == SWAP_FRAMES - 1)
+        $display("active_swap: frame cycle %0d, %0d swaps done, %0d reads, %0d old, %0d new", frame, s + 1, swap_reads,
+                 swap_old_reads, swap_new_reads);
+    end
+    for (int i = 0; i < K; i++) reg_expect(ACTIVE + 4 * i, sext14(set[14*i +: 14]), 32'hFFFF_FFFF, 1'b0);
+
+    // Require the boundary in every core cycle of one read, and bursts started in every clk phase bin
+    // The ends of the range are met only when the read period jitters, so the longest unbroken run of cycles
+    // is what must span the read.
+    run_length = 0;
+    longest_run = 0;
+    for (int c = -64; c < 64; c++) begin
+      run_length = (cycle_hits[c] > 0) ? run_length + 1 : 0;
+      if (run_length > longest_run) longest_run = run_length;
+    end
+    if (longest_run < read_cycles - 2)
+      bench_fail($sformatf("swaps fell in only %0d successive core cycles of a %0d-cycle read", longest_run,
+                           read_cycles));
+    straddle_bins = 0;
+    for (int b = 0; b < SWAP_PHASES; b++) begin
+      if (start_hits[b] == 0)
+        bench_fail($sformatf("no ACTIVE read burst started in clk phase bin %0d of %0d", b, SWAP_PHASES));
+      if (straddle_hits[b] > 0) straddle_bins += 1;
+    end
+    $display("active_swap: %0d swaps straddled by %0d reads, %0d old and %0d new, never torn", swap_straddles,
+             swap_reads, swap_old_reads, swap_new_reads);
+    $display("active_swap: %0d reads were in progress at their boundary", swap_spans);
+    $display("active_swap: boundary %0.2f to %0.2f core cycles after the start of the first new read, %0d successive cycles hit",
+             earliest, latest, longest_run);
+    $display("active_swap: bursts started in %0d clk phase bins of %0d, first new reads in %0d", SWAP_PHASES,
+             SWAP_PHASES, straddle_bins);
+  endtask
+
   // File-driven run
   task automatic run_case(input string name);
     string dir;
@@ -975,6 +1188,9 @@ module wight_dpd_tb;
       apb_transfer(1'b0, ADAPT_CYCLES, 32'h0, 1'b0, rdata, slverr, aborted);
       if (!slverr) note_adapt_cycles(rdata);
     end
+
+    // Read ACTIVE across coefficient swaps
+    if (name == "apb") check_active_swap();
 
     // Print the figures
     if (checked_cycles > 0) begin

@@ -85,6 +85,11 @@ Closed:
   first shift edge comes 2 ns after `scan_en` rises.
 * The floorplan check's routing-layer walk fails on a signal wire drawn on M8
   (`make check-demo`).
+* The `apb` test reads ACTIVE back to back across 224 swaps, with the burst
+  swept over every pclk edge and clk phase of one read, and fails on a torn
+  or out-of-order value. `tests/checks/active_swap_bad.sh` shows it failing
+  on a wrong expectation and on a register file that reads the upper bits one
+  cycle late.
 
 Open:
 
@@ -108,7 +113,6 @@ Open:
 * The solver synthesizes to 6,891 cells against its estimate of 4,000.
 * An APB write whose acknowledge meets a core reset can take effect and still
   end with `apb_pslverr` (interface document, section Resets).
-* No test reads an ACTIVE register in the cycle of a swap.
 * The solver's modules each carry their own copy of the prefix-adder
   function, written so when synthesis mapped module by module; with flat
   mapping one shared module would do.
