@@ -63,3 +63,12 @@ the figures of the last full sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 6,588 (final, no fill or taps)
+   * - 06 denser upper grid, tie split, clean build and sign-off
+     - 80cdf65, 618fa6f
+     - GDS and full sign-off (PASS)
+     - +1.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 6,591 (final, no fill or taps)

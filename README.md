@@ -12,46 +12,48 @@ APB register port on its own clock.
 
 ![Placed Wight-DPD](doc/images/placement.png)
 
-The picture shows the final block of run 05, drawn by flow/picture.py from
+The picture shows the final block of run 06, drawn by flow/picture.py from
 its final database: the SRAMs in dark grey along the north edge, logic and
 fill in light grey, unit registers in colour, and the sample, DAC and
 observation pins on the south edge.
 
 ## Targets and results
 
-Figures come from flow run 05 (clock tree, routing and ECO from commit
-ca70f15, finishing from df492e6) and the full sign-off run on its final
-database (`make signoff SIGNOFF_ARGS=--record`, recorded in
-runs/signoff.csv). The verdict was **SIGNOFF FAIL**: 26 checks passed, and
-`electrical` and `ir` failed. Both misses now stand in signoff/pending; the
-run has not been repeated with that list. The block is not signed off.
+Figures come from flow run 06 and its full sign-off (runs/06_grid_and_clean_build.rst):
+`make signoff NUM_THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` in a
+fresh clone of commit 80cdf65 with an empty build folder, fast-forwarded to
+618fa6f before the sign-off stage (no flow input changed), and recorded in
+runs/signoff.csv. The verdict was **SIGNOFF PASS**: 27 checks passed and
+none failed. The `lock` check had no locked limits beside the clone, so it
+was run again in the working tree, where it passed. The pending list is
+empty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, extracted | 888.9 ps, setup uncertainty 27 ps | setup WNS +3.4 ps (func and shift, SS) | sign-off `slack`, run 05 |
-| Hold at SS, TT and FF | uncertainty 8 ps | WNS +7.1 ps (FF) | sign-off `slack`, run 05 |
-| Clock tree | clock-pin slew 60 ps at TT, port registers within 5% of the period | 23.4 ps; port skew 28.9 ps; skew 89.6 ps, insertion 424 ps at SS | sign-off `clocks`; `scripts/clock_report.tcl` |
+| Core clock at SS, 5% OCV, extracted | 888.9 ps, setup uncertainty 27 ps | setup WNS +1.9 ps (func and shift, SS) | sign-off `slack`, run 06 |
+| Hold at SS, TT and FF | uncertainty 8 ps | WNS +6.0 ps (FF) | sign-off `slack`, run 06 |
+| Clock tree | clock-pin slew 60 ps at TT, port registers within 5% of the period | 27.1 ps; port skew 27.9 ps; skew 88.6 ps, insertion 425 ps at SS | sign-off `clocks`; `scripts/clock_report.tcl`, run 06 |
 | Samples per cycle | 2 | 2.0 | sign-off `bench`, `workload` |
 | Forward latency | at most 13 cycles | 11 | sign-off `bench` |
 | Capture end to swap | at most 25,000 cycles | 22,483 measured, 22,860 worst case | bench; specification, section Adaptation sequence and timing |
-| SLVT share | at most 32% | 0.0% (0 of 44,820) | `scripts/slvt_share.tcl`, run 05 |
-| Utilization | 54% | 54.2% | sign-off `placement`, run 05 |
-| Outline | about 2:1 | 195.97 x 99.09 um die, 1.98:1 | run 05 |
-| Cells | about 51,000 | 44,820 placed (40,087 synthesized) | sign-off `placement`, `size` |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7, 0 router violations, 0 DRC | sign-off `routing`, `drc` |
-| Static IR drop | 2% per rail | **3.67% VSS, 2.39% VDD (miss)** | sign-off `ir`, run 05 |
-| Slew, capacitance, fanout | Liberty and SDC limits | **12 pins of one tie net at 4.5 ns (miss)** | sign-off `electrical`, run 05 |
-| South-edge pin order | as written in the interface document | matches | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% | 0.0% (0 of 44,921) | `scripts/slvt_share.tcl`, run 06 |
+| Utilization | 54% | 54.2% | sign-off `placement`, run 06 |
+| Outline | about 2:1 | 195.97 x 99.09 um die, 1.98:1 | run 06 |
+| Cells | about 51,000 | 44,921 placed (40,087 synthesized) | sign-off `placement`, `size`, run 06 |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7, 0 router violations, 0 DRC | sign-off `routing`, `drc`, run 06 |
+| Static IR drop | 2% per rail | 1.29% VSS, 1.02% VDD | sign-off `ir`, run 06 |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 298 ps of 320 at SS, no pin over | sign-off `electrical`, run 06 |
+| South-edge pin order | as written in the interface document | matches | `scripts/check_floorplan.tcl`, run 06 |
 | Line and branch coverage | 90% | 99.0% and 98.3% | sign-off `coverage`, in CI |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` |
-| Power (workload, TT) | none | 56.7 mW, 34.9 mW of it in the SRAMs | sign-off `power` |
+| Power (workload, TT) | none | 56.7 mW, 34.9 mW of it in the SRAMs | sign-off `power`, run 06 |
 
-The own checks of `make signoff` on run 05: scan shift through all nine
-chains, four-state reset simulation, SLVT share, clock report (insertion
-delay, skew, port registers and clock-pin slew at SS, TT and FF) and shift
-timing passed. The floorplan check failed on a script fault in its
-routing-layer walk; the fixed script (df492e6) passed on the same database
-when run alone afterwards.
+The own checks of `make signoff` on run 06 passed: scan shift through all
+nine chains with the scan enable protocol asserted, four-state reset
+simulation, SLVT share, the floorplan check (outline, utilization, keep-outs,
+pin sides and south order, macros, chains, routing layers), the clock report
+(insertion delay, skew, port registers and clock-pin slew at SS, TT and FF)
+and shift timing.
 
 ## RTL freeze
 
@@ -72,13 +74,13 @@ Closed:
 * The self-checking testbench: eight runs, all passing bit-exact on the RTL
   and the final netlist under the sign-off command, with coverage and
   mutants at their bars (coverage in CI).
-* The flow from synthesis to GDS (run 05): scan with nine chains stitched by
-  placement, clock trees with each SRAM on a buffer of its own, repair at
-  global route, a routed ECO that reroutes along the guides, fill, GDS and
-  hand-off views. Timing, clocks, crossings, equivalence, gate simulation,
-  routing, DRC, LVS (wire trace, no device extraction on this kit), grid and
-  power pass on the final database.
-* `make signoff` runs the sign-off command and the own checks.
+* The flow from synthesis to GDS (run 06): scan with nine chains stitched by
+  placement, tie cells split beside their loads, clock trees with each SRAM
+  on a buffer of its own, repair at global route, a routed ECO that reroutes
+  along the guides, fill, GDS and hand-off views, on a grid with M7 to M9
+  straps at 10.8 um.
+* Sign-off: `make signoff` from a clean clone ends in SIGNOFF PASS (run 06),
+  with every own check passing.
 * The flow's own constraints give `scan_en` an 11-cycle multicycle path
   (specification, section Clock gating and scan). The scan shift simulation
   asserts the protocol behind it at every clock edge, and fails when the
@@ -93,14 +95,14 @@ Closed:
 
 Open:
 
-* Static IR drop: 3.67% on VSS and 2.39% on VDD at the supply pins of SRAM
-  C3 in the north-east corner, against 2%. The grid needs denser straps over
-  the east SRAMs, which means a new run from the power grid.
-* Slew: synthesis left one TIELO cell for 104 constant inputs across the
-  die, and 12 of them read 4.5 ns. The routed ECO stage splits the tie nets
-  from ccfe40e; that rerun has not finished, so no figure comes from it yet.
-* `make signoff` has run on the build of this session's stages, not from a
-  clean checkout.
+* Setup at SS closes by 1.9 ps in run 06, so any change to the flow or the
+  netlist can reopen it.
+* The ACTIVE swap check in the `apb` test is tuned to the present bridge
+  latency: the frame boundary fell in 39 successive core cycles of a read
+  against the 38 it requires, so a latency change can fail it and call for
+  new sweep counts. Its 224 swaps come after the recorded input stream, so
+  `dac_out` is not compared during them, and it lengthens the `apb` run from
+  27 to 237 us of simulated time.
 * The mutant score sits close to its bar (26 of 30). The six survivors that
   remain were analysed and no legal input shows them: a constant in the
   solver's pivot gain addressing, the bridge's address hold during an APB
