@@ -181,6 +181,16 @@ share (0 of 44,921 cells), the floorplan check (utilization 54.2%, pin
 sides and south order, keep-outs, chains, routing layers), the clock report
 and the shift timing.
 
+Release bars
+------------
+
+A second sign-off of the same database in the clone, at commit 18c1722 with
+``--release``, also ended in SIGNOFF PASS (28 checks), its ``record`` check
+matching the figures that run 06 wrote to runs/signoff.csv::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wight_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Unchecked
 ---------
 

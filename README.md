@@ -26,7 +26,10 @@ fresh clone of commit 80cdf65 with an empty build folder, fast-forwarded to
 runs/signoff.csv. The verdict was **SIGNOFF PASS**: 27 checks passed and
 none failed. The `lock` check had no locked limits beside the clone, so it
 was run again in the working tree, where it passed. The pending list is
-empty.
+empty. A second sign-off of the same database at commit 18c1722 with the
+release bars (`signoff run signoff/wight_dpd.toml --release`) also ended in
+SIGNOFF PASS, with its `record` check matching runs/signoff.csv (18 of 18
+figures).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
