@@ -61,6 +61,7 @@ the mean clock arrival at the block's registers.
 Power
 -----
 
-The block's supply pins are its M9 straps (VDD and VSS). Static IR drop inside
+The block's supply pins are its M9 straps (VDD and VSS), 1.6 um wide and
+running the full core height, one pair every 10.8 um. Static IR drop inside
 the block is held to its share of the 2% budget per rail. For IR analysis each
 256 x 64 SRAM draws 3 mW and each other SRAM 2 mW.

@@ -654,8 +654,8 @@ specification's 2%: the SRAM's current crossed about 10 um of M6 and M7 to
 the nearest M7 strap. The same routed database with the grid rebuilt at a
 10.8 um pitch on M7 to M9 read 1.02% and 1.29% in the sign-off drop check
 alone; with M8 and M9 halved and M7 left at 21.6 um it read 1.65% and
-3.04%, which names M7 as the narrow part. Run 06 builds this grid from the
-start.
+3.04%, which names M7 as the narrow part. Run 06 built this grid from the
+start, and its sign-off read the same 1.02% and 1.29%.
 
 RTL freeze
 ----------
