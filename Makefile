@@ -13,7 +13,7 @@ STAMP := python3 scripts/stage_stamp.py --timeout $(STAGE_TIMEOUT)
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 SESSION := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn global_place place picture cts route eco finish \
+.PHONY: all synth floorplan pdn global_place place picture cts route eco finish views \
 	signoff ci ci-function ci-flow ci-early check-floorplan check-demo clean-flow
 
 all: place picture
@@ -90,8 +90,19 @@ finish: eco
 		--outputs $(BUILD)/7_final.odb $(BUILD)/7_final.gds --log $(LOGS)/7_final.log -- \
 		sh -c '$(OPENROAD) flow/finish.tcl && klayout -b -r flow/gds.py && \
 		MODEL_CORNER=slow $(OPENROAD) flow/timing_model.tcl && \
-		MODEL_CORNER=fast $(OPENROAD) flow/timing_model.tcl && \
-		cp constraints/*.sdc $(BUILD)/'
+		MODEL_CORNER=fast $(OPENROAD) flow/timing_model.tcl'
+
+# Hand-off views under the block's own name
+VIEWS := build/views
+views: finish
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/7_final.gds $(VIEWS)/wight_dpd.gds
+	cp $(BUILD)/7_final.lef $(VIEWS)/wight_dpd.lef
+	cp $(BUILD)/7_final_slow.lib $(VIEWS)/wight_dpd_ss.lib
+	cp $(BUILD)/7_final_fast.lib $(VIEWS)/wight_dpd_ff.lib
+	cp $(BUILD)/7_final.v $(VIEWS)/wight_dpd.v
+	cp $(BUILD)/7_final.spef $(VIEWS)/wight_dpd.spef
+	@echo "views: wrote $(VIEWS)"
 
 # CI: flow through global placement with its checks
 ci-flow: global_place
@@ -119,7 +130,7 @@ check-demo: cts
 # Sign-off: the command on the final database, and the own checks beside it
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: finish
+signoff: views
 	@mkdir -p build/checks
 	@status=0; \
 	bash scripts/own_checks.sh > build/checks/own_checks.log 2>&1 & own=$$!; \

@@ -37,7 +37,11 @@ Hand-off views
 
 Each Liberty view is written in a session that has only its own corner loaded,
 because with several corners loaded the fast view takes the slow
-clock-to-output delays and hides hold misses at the top.
+clock-to-output delays and hides hold misses at the top. The views are
+written without the constraints' port drivers, so every arc starts at the pin
+and your own drivers add their delay at the top. On the database of run 06, a
+fast view written with the drivers differed from one written without them by
+up to 12 ps in its setup, hold and clock-to-output values.
 
 Clocks and resets
 -----------------

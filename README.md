@@ -141,6 +141,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `route`, `eco`, `finish` | One flow stage each, from the previous checkpoint in build/wight_dpd |
+| `make views` | The hand-off views (GDS, LEF, Liberty at SS and FF, netlist and SPEF) in build/views; the SDC is committed under constraints/ |
 | `make picture` | The placement picture |
 | `make check-floorplan` | Utilization, keep-outs, pin sides and order, macro orientation, chains and layers on the placed database |
 | `make signoff` | The full sign-off run and the own checks on the final database (SIGNOFF_ARGS=--record records the figures) |
