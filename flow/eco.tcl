@@ -43,7 +43,11 @@ set pins_before [net_pins $block]
 # Repair setup, then hold, on the routed parasitics
 global_route -start_incremental
 
-repair_timing -setup -setup_margin $eco_setup_margin
+# Setup repair only sizes cells, swaps their threshold flavor and swaps pins.
+# Buffer removal and rebuffering rebuild a net's tree from the global routes,
+# and on this database one such net stopped the repair (RSZ-0074). Sizing
+# alone reached the margin.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement

@@ -152,7 +152,9 @@ set hold_margin 15
 set route_adjustment 0.25
 
 # Routed ECO
-set eco_setup_margin 5
+# The setup margin leaves room for the few ps that the reroute after the ECO
+# costs, and for the difference between the flow's and sign-off's timing.
+set eco_setup_margin 25
 set eco_hold_margin 10
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
