@@ -72,3 +72,12 @@ the figures of the last full sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 6,591 (final, no fill or taps)
+   * - 07 ECO setup margin, driver-free timing views, clean build and sign-off
+     - 7b26499
+     - GDS, hand-off views and full sign-off (PASS)
+     - +14.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 6,591 (final, no fill or taps)

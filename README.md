@@ -12,46 +12,44 @@ APB register port on its own clock.
 
 ![Placed Wight-DPD](doc/images/placement.png)
 
-The picture shows the final block of run 06, drawn by flow/picture.py from
+The picture shows the final block of run 07, drawn by flow/picture.py from
 its final database: the SRAMs in dark grey along the north edge, logic and
 fill in light grey, unit registers in colour, and the sample, DAC and
 observation pins on the south edge.
 
 ## Targets and results
 
-Figures come from flow run 06 and its full sign-off (runs/06_grid_and_clean_build.rst):
+Figures come from flow run 07 and its full sign-off (runs/07_eco_setup_margin.rst):
 `make signoff NUM_THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` in a
-fresh clone of commit 80cdf65 with an empty build folder, fast-forwarded to
-618fa6f before the sign-off stage (no flow input changed), and recorded in
+fresh clone of commit 7b26499 with an empty build folder, recorded in
 runs/signoff.csv. The verdict was **SIGNOFF PASS**: 27 checks passed and
 none failed. The `lock` check had no locked limits beside the clone, so it
 was run again in the working tree, where it passed. The pending list is
-empty. A second sign-off of the same database at commit 18c1722 with the
-release bars (`signoff run signoff/wight_dpd.toml --release`) also ended in
-SIGNOFF PASS, with its `record` check matching runs/signoff.csv (18 of 18
-figures).
+empty. A second sign-off of the same database with the release bars
+(`signoff run signoff/wight_dpd.toml --release`) also ended in SIGNOFF PASS,
+with its `record` check matching runs/signoff.csv (18 of 18 figures).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, extracted | 888.9 ps, setup uncertainty 27 ps | setup WNS +1.9 ps (func and shift, SS) | sign-off `slack`, run 06 |
-| Hold at SS, TT and FF | uncertainty 8 ps | WNS +6.0 ps (FF) | sign-off `slack`, run 06 |
-| Clock tree | clock-pin slew 60 ps at TT, port registers within 5% of the period | 27.1 ps; port skew 27.9 ps; skew 88.6 ps, insertion 425 ps at SS | sign-off `clocks`; `scripts/clock_report.tcl`, run 06 |
+| Core clock at SS, 5% OCV, extracted | 888.9 ps, setup uncertainty 27 ps | setup WNS +14.9 ps (func mode; shift mode +7.59 ns) | sign-off `slack`, run 07 |
+| Hold at SS, TT and FF | uncertainty 8 ps | WNS +6.3 ps (FF) | sign-off `slack`, run 07 |
+| Clock tree | clock-pin slew 60 ps at TT, port registers within 5% of the period | 27.0 ps; port skew 28.3 ps; skew 88.7 ps, insertion 425 ps at SS | sign-off `clocks`; `scripts/clock_report.tcl`, run 07 |
 | Samples per cycle | 2 | 2.0 | sign-off `bench`, `workload` |
 | Forward latency | at most 13 cycles | 11 | sign-off `bench` |
 | Capture end to swap | at most 25,000 cycles | 22,483 measured, 22,860 worst case | bench; specification, section Adaptation sequence and timing |
-| SLVT share | at most 32% | 0.0% (0 of 44,921) | `scripts/slvt_share.tcl`, run 06 |
-| Utilization | 54% | 54.2% | sign-off `placement`, run 06 |
-| Outline | about 2:1 | 195.97 x 99.09 um die, 1.98:1 | run 06 |
-| Cells | about 51,000 | 44,921 placed (40,087 synthesized) | sign-off `placement`, `size`, run 06 |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7, 0 router violations, 0 DRC | sign-off `routing`, `drc`, run 06 |
-| Static IR drop | 2% per rail | 1.29% VSS, 1.02% VDD | sign-off `ir`, run 06 |
-| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 298 ps of 320 at SS, no pin over | sign-off `electrical`, run 06 |
-| South-edge pin order | as written in the interface document | matches | `scripts/check_floorplan.tcl`, run 06 |
+| SLVT share | at most 32% | 0.0% (0 of 44,921) | `scripts/slvt_share.tcl`, run 07 |
+| Utilization | 54% | 54.2% | sign-off `placement`, run 07 |
+| Outline | about 2:1 | 195.97 x 99.09 um die, 1.98:1 | run 07 |
+| Cells | about 51,000 | 44,921 placed (40,087 synthesized) | sign-off `placement`, `size`, run 07 |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7, 0 router violations, 0 DRC | sign-off `routing`, `drc`, run 07 |
+| Static IR drop | 2% per rail | 1.29% VSS, 1.02% VDD | sign-off `ir`, run 07 |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 312 ps of 320 at SS, no pin over | sign-off `electrical`, run 07 |
+| South-edge pin order | as written in the interface document | matches | `scripts/check_floorplan.tcl`, run 07 |
 | Line and branch coverage | 90% | 99.0% and 98.3% | sign-off `coverage`, in CI |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` |
-| Power (workload, TT) | none | 56.7 mW, 34.9 mW of it in the SRAMs | sign-off `power`, run 06 |
+| Power (workload, TT) | none | 56.7 mW, 34.9 mW of it in the SRAMs | sign-off `power`, run 07 |
 
-The own checks of `make signoff` on run 06 passed: scan shift through all
+The own checks of `make signoff` on run 07 passed: scan shift through all
 nine chains with the scan enable protocol asserted, four-state reset
 simulation, SLVT share, the floorplan check (outline, utilization, keep-outs,
 pin sides and south order, macros, chains, routing layers), the clock report
@@ -77,13 +75,14 @@ Closed:
 * The self-checking testbench: eight runs, all passing bit-exact on the RTL
   and the final netlist under the sign-off command, with coverage and
   mutants at their bars (coverage in CI).
-* The flow from synthesis to GDS (run 06): scan with nine chains stitched by
+* The flow from synthesis to GDS (run 07): scan with nine chains stitched by
   placement, tie cells split beside their loads, clock trees with each SRAM
-  on a buffer of its own, repair at global route, a routed ECO that reroutes
-  along the guides, fill, GDS and hand-off views, on a grid with M7 to M9
-  straps at 10.8 um.
-* Sign-off: `make signoff` from a clean clone ends in SIGNOFF PASS (run 06),
-  with every own check passing.
+  on a buffer of its own, repair at global route, a routed ECO that repairs
+  setup to a 25 ps margin and reroutes along the guides, fill, GDS and the
+  hand-off views (`make views`, Liberty written without the port drivers),
+  on a grid with M7 to M9 straps at 10.8 um.
+* Sign-off: `make signoff` from a clean clone ends in SIGNOFF PASS (run 07),
+  with every own check passing and setup at SS closed by 14.9 ps.
 * The flow's own constraints give `scan_en` an 11-cycle multicycle path
   (specification, section Clock gating and scan). The scan shift simulation
   asserts the protocol behind it at every clock edge, and fails when the
@@ -98,8 +97,12 @@ Closed:
 
 Open:
 
-* Setup at SS closes by 1.9 ps in run 06, so any change to the flow or the
-  netlist can reopen it.
+* The routed ECO repairs setup by sizing, flavor swaps and pin swaps only.
+  Buffer removal stopped it at RSZ-0074 on a solver net whose guides are
+  connected (runs/07_eco_setup_margin.rst), and the cause in the tool was not
+  found.
+* The worst slew at SS is 312 ps against 320 ps (run 07, 297 ps in run 06), at
+  a buffer from placement repair that drives 45 loads (45 fF).
 * The ACTIVE swap check in the `apb` test is tuned to the present bridge
   latency: the frame boundary fell in 39 successive core cycles of a read
   against the 38 it requires, so a latency change can fail it and call for
