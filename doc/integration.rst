@@ -53,6 +53,27 @@ check false, so the top needs no exception between them beyond its own. Drive
 both resets low for at least their minimum length (32 ``clk`` cycles and 4
 ``pclk`` cycles) with both clocks running.
 
+The block's own clock trees start at the pins. Balance the top's tree against
+their insertion delay, which the Liberty views carry as clock-tree path arcs.
+In run 07 it was as follows, as a mean over the registers (``clk`` skew 89 ps
+at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 425
+     - 298
+     - 225
+   * - ``pclk``
+     - 92
+     - 64
+     - 48
+
 Sample interfaces
 -----------------
 
