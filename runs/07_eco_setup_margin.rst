@@ -137,4 +137,6 @@ The ``lock`` check had no locked limits beside the clone. The SRAM paths
 rest on typical timing views and the SRAMs' power on their stated figures,
 as the sign-off notes say. The LVS note is as in run 06: the kit has no
 device-level deck, so the GDS's metal and vias were traced to the cells'
-pins. The hand-off views were built but not read back by another tool.
+pins. The hand-off views were read back into OpenROAD with the kit's
+technology LEF (one 195.966 x 99.09 um macro with 171 pins, both Liberty
+views parsed) but were not used in any top-level run.
