@@ -127,14 +127,18 @@ check-demo: cts
 	bash tests/checks/clock_report_bad.sh
 	bash tests/checks/active_swap_bad.sh
 
-# Sign-off: the command on the final database, and the own checks beside it
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# Sign-off: the command on the final database in both modes (the working
+# bars, then the release bars in a folder of their own), and the own checks
+# beside it. SIGNOFF_ARGS=--record writes the first run's figures to
+# runs/signoff.csv, which the release run's record check then compares.
 SIGNOFF_ARGS ?=
 signoff: views
 	@mkdir -p build/checks
 	@status=0; \
 	bash scripts/own_checks.sh > build/checks/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/wight_dpd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/wight_dpd.toml -j $(SIGNOFF_JOBS) --release \
+		--out build/signoff/wight_dpd-release || status=1; \
 	wait $$own || status=1; \
 	cat build/checks/own_checks.log; \
 	exit $$status

@@ -130,6 +130,20 @@ wrote to runs/signoff.csv::
 The ``lock`` check, run in the working tree at the same commit, passed (2 of
 2 items).
 
+Both modes
+----------
+
+``make signoff`` now runs the sign-off with the working bars and then with
+the release bars in a folder of its own (build/signoff/wight_dpd-release).
+Run as ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=12`` in the working tree on
+the run 07 database, every flow stage was up to date, and both runs ended
+the same way, the working tree's locked limits and runs/signoff.csv beside
+them::
+
+    SIGNOFF PASS wight_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks passed again, and the whole target took 18 minutes.
+
 Unchecked
 ---------
 

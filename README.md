@@ -28,6 +28,9 @@ was run again in the working tree, where it passed. The pending list is
 empty. A second sign-off of the same database with the release bars
 (`signoff run signoff/wight_dpd.toml --release`) also ended in SIGNOFF PASS,
 with its `record` check matching runs/signoff.csv (18 of 18 figures).
+`make signoff` now runs both modes in turn; run in the working tree on the
+run 07 database, each ended in SIGNOFF PASS with 29 checks passed, `lock`
+and `record` included (runs/07_eco_setup_margin.rst, section Both modes).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -147,7 +150,7 @@ Other targets:
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS and FF, netlist and SPEF) in build/views; the SDC is committed under constraints/ |
 | `make picture` | The placement picture |
 | `make check-floorplan` | Utilization, keep-outs, pin sides and order, macro orientation, chains and layers on the placed database |
-| `make signoff` | The full sign-off run and the own checks on the final database (SIGNOFF_ARGS=--record records the figures) |
+| `make signoff` | The full sign-off run with the working bars, again with the release bars (build/signoff/wight_dpd-release), and the own checks, on the final database (SIGNOFF_ARGS=--record records the first run's figures) |
 | `make check-demo` | Every own check run once on a bad input, which it must reject |
 | `scripts/run_bench.sh [TEST]` | The testbench under Verilator, outside the sign-off command |
 | `python3 model/gen_cases.py` | Regenerates tests/cases from the reference model |
