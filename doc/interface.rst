@@ -184,17 +184,20 @@ Resets
      - Every core register takes its reset value: coefficients back to the
        identity, sequencer idle, flags and interrupts cleared. SRAM contents
        are kept, except that the running-sum row of a correlation pass cut by
-       the reset is undefined, as after ABORT. An APB access that the core has not yet acknowledged ends
-       with ``apb_pslverr``. One that it has acknowledged completes normally,
+       the reset is undefined, as after ABORT. An APB access that the reset cuts
+       before its commit point is refused: it ends with ``apb_pslverr`` and
+       has no effect. One that reached its commit point completes normally,
        with the data read before the reset. Accesses during the reset, and
-       until the reset status has crossed to ``pclk``, end with
-       ``apb_pslverr`` and have no effect.
+       until the reset status has crossed to ``pclk``, are refused.
    * - ``presetn`` alone
      - 4 ``pclk`` cycles, with ``pclk`` running
-     - The APB bridge returns to idle and ``apb_irq`` is low. The core is
-       untouched: an access that already reached it completes there, and its
-       result is dropped. The first access after the reset waits until the
-       previous handshake has returned to zero.
+     - The APB bridge returns to idle and ``apb_irq`` is low, and the access
+       in progress gets no completion. The core is untouched: an access whose
+       request the bridge had raised completes there as if it had been
+       answered (it takes effect, or is refused, by the rules below), and its
+       result is dropped; one whose request was not yet raised has no effect.
+       The first access after the reset waits until the previous handshake
+       has returned to zero.
    * - both
      - both of the above
      - Both of the above. The two may be released in any order.
@@ -204,11 +207,12 @@ Resets
 An APB access that starts 10 ``clk`` cycles or more after ``rst_n`` is
 sampled low, and before the reset status has crossed back (4 ``pclk`` cycles
 after the core leaves reset at most), is refused. An access that meets either
-edge of a core reset can end either way. Note one exception to "refused means
-no effect": when the core's acknowledge comes within about one ``pclk`` cycle
-of a core reset, the bridge can miss it and end the access with
-``apb_pslverr``, although a write (a SUM_HI write too) already took effect.
-The first access after ``presetn`` alone is held with wait states and completes
+edge of a core reset can be refused or accepted, and its completion says
+which: it ends with ``apb_pslverr`` exactly when it was refused, a refused
+access has no effect, and an accepted write has taken effect to its commit
+point (section Access completion and commit points). This holds for a core
+reset, a ``presetn`` reset or both, in any cycle of the access. The first
+access after ``presetn`` alone is held with wait states and completes
 normally.
 
 The loop delay to set is D = L + 12, where L is the delay in cycles from
@@ -392,3 +396,73 @@ in which two requests meet on one register, memory or bank is listed here.
    * - Back-to-back accesses with no idle cycle
      - All complete; the bridge inserts wait states until the previous
        handshake has returned to zero
+   * - Any access cut by a core reset before its commit point
+     - Refused
+
+Access completion and commit points
+-----------------------------------
+
+An access ends with ``apb_pslverr`` exactly when it was refused. A refused
+access has no effect, and an accepted write takes effect. Accepted accesses
+that change nothing still end without an error: reads, a COMMAND write of 0,
+ABORT while idle, SWAP while SWAP_PENDING is set. Refused means refused by the
+access rules above, or cut by a core reset before its commit point.
+
+The commit point of an access is the ``clk`` edge at which it takes effect.
+The core raises its acknowledge at that edge and never before, and answers
+every request exactly once: at the commit point, or, if a core reset comes
+first, with a refusal. The acknowledge and the request synchronizer in the
+core take no core reset, so an acknowledge raised at the commit point reaches
+the bridge whatever reset follows, and a request that was answered is not run
+again when the core leaves reset. Once the bridge has raised a request, only
+the core's answer ends the access.
+
+Edges count from the edge at which the core takes the request, loading its
+address and data: the first edge at which the synchronized request is high
+(edge 0). A core reset "at" an edge means that the
+synchronized core reset is low at that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Commit point
+     - A core reset at the commit edge
+   * - Register write (CONFIG, GAIN, DELAY, IRQ_ENABLE, IRQ_STATUS)
+     - Edge 2, which writes the register
+     - Wins: the access is refused and the register takes its reset value
+   * - Register read, and any access refused by the rules
+     - Edge 2, which loads the read data or the error
+     - Wins: refused
+   * - SHADOW[i] write
+     - Edge 3, which writes the shadow bank
+     - Wins: refused, and the bank holds the identity set
+   * - SUM_LO[n] write
+     - Edge 2, which writes the staging word
+     - Does not stop it: the staging word has no reset, so the write commits
+   * - SUM_HI[n] write
+     - Edge 2, which writes the high byte and the staged low word to running
+       sum n
+     - Does not stop it: the running-sum memory has no reset, so the write
+       commits
+   * - SUM_LO[n] or SUM_HI[n] read
+     - Edge 4, which loads the read data
+     - Wins: refused
+   * - START, ABORT, SWAP
+     - Edge 3, at which the sequencer or the coefficient bank takes the
+       command (BUSY, ABORTED or SWAP_PENDING change there)
+     - Wins: refused, and the command has no effect
+   * - COMMAND write of 0, ABORT while idle, SWAP while SWAP_PENDING
+     - Edge 3; nothing changes there
+     - Wins: refused
+   * - CLEAR_SUMS
+     - Edge 5, its first running-sum write (sum 0); the sequencer takes it
+       at edge 3
+     - Does not stop it: sum 0 is cleared and the command commits
+
+A core reset at an edge before the commit point refuses the access at that
+edge. A core reset that cuts CLEAR_SUMS after its commit point leaves sums 0
+to m - 1 cleared, for some m of at least 1 (one sum a cycle in index order),
+and the rest as they were: a running-sum write in the cycle of the reset
+still takes place. Reset values and the effect of a core reset on everything
+else are in section Resets.

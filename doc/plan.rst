@@ -511,7 +511,26 @@ through two-flip-flop synchronizers (``dpd_sync``). Address, write data and read
 data are held stable while they cross and take no reset in either domain, so a
 reset never changes a value while it crosses. The bridge inserts wait states
 until the previous handshake has returned to zero. The core's reset status and
-``apb_irq`` cross through synchronizers too. Each crossing has a bounded
+``apb_irq`` cross through synchronizers too.
+
+From release 1.1, the core raises its acknowledge at the access's commit
+point, the edge at which the access takes effect, and never before (the
+Wight-DPD interface, section Access completion and commit points). The core's
+request synchronizer and its acknowledge take no core reset: they return to
+zero with the bridge's request, which ``presetn`` clears, so that an
+acknowledge raised at the commit point survives a core reset that follows it.
+While the core reset is low, the core answers a pending request that has no
+acknowledge with one that carries an error, so every request is answered
+exactly once, and the core does not take a request that already has its
+acknowledge. Once it has raised the request, the bridge waits for that
+answer alone: the core's reset status only refuses an access before the
+request is raised. The read data and the error load at the edge that raises
+the acknowledge and hold while it is high. CLEAR_SUMS commits at its first
+running-sum write, which the register file sees as the correlator's write
+strobe while the sequencer gives it the memory. These flip-flops without a
+core reset still start known: ``presetn`` clears the bridge's request, and with
+``clk`` running the request synchronizer and the acknowledge follow it to zero
+within three ``clk`` cycles, well inside the minimum low time of ``presetn``. Each crossing has a bounded
 ``set_max_delay`` with the hold check false; no clock groups are used.
 
 Clock gating and scan
