@@ -13,8 +13,10 @@ STAMP := python3 scripts/stage_stamp.py --timeout $(STAGE_TIMEOUT)
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 SESSION := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn global_place place picture picture-final cts route eco finish views \
-	signoff ci ci-function ci-flow ci-early check-floorplan check-demo clean-flow
+.PHONY: all synth floorplan pdn global_place place picture picture-final cts route eco finish views write-views \
+	signoff ci ci-function ci-flow ci-early check-floorplan check-demo clean-flow \
+	patch-src patch-synth patch-netlist patch-spares patch-place patch-route patch-finish \
+	patch-picture patch-views ci-patch
 
 all: place picture
 
@@ -102,6 +104,10 @@ VIEWS := build/views
 MODELS := func_ss func_ff shift_ss shift_ff
 MODEL_SCRIPTS := flow/models.sh flow/timing_model.tcl flow/model_session.tcl flow/model_lib.py flow/port_timing.tcl
 views: finish
+	@$(MAKE) --no-print-directory write-views
+
+# Write and check the views of the final database in $(BUILD)
+write-views:
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/7_final.gds $(VIEWS)/wight_dpd.gds
 	cp $(BUILD)/7_final.v $(VIEWS)/wight_dpd.v
@@ -118,6 +124,81 @@ views: finish
 	VIEWS_DIR=$(VIEWS) scripts/check_views.tcl
 	VIEWS_DIR=$(VIEWS) python3 scripts/model_compare.py
 	@echo "views: wrote $(VIEWS)"
+
+# Release 1.1: functional ECO and spare cells on release 1.0.1's routed
+# database. The patched RTL and bench are laid out in a copy, and each stage
+# writes to $(PATCH), so the release's database and views stay as they are.
+PATCH := build/patch
+PATCH_SRC := $(PATCH)/src
+PATCH_LOGS := $(PATCH)/logs
+PATCH_FLOW := eco/flow/common.tcl flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+export PATCH_DIR := $(PATCH)
+
+$(PATCH_LOGS):
+	mkdir -p $@
+
+patch-src:
+	@bash eco/flow/patch_src.sh $(PATCH_SRC)
+
+# Synthesis of the patched RTL with the release's settings
+patch-synth: patch-src | $(PATCH_LOGS)
+	@$(STAMP) $(PATCH)/1_synth.stamp --lists $(PATCH_SRC)/rtl/files.f \
+		--inputs eco/flow/synth.tcl flow/synth.tcl flow/abc_speed.script flow/settings.tcl \
+		--outputs $(PATCH)/1_synth.v --log $(PATCH_LOGS)/1_synth.log -- \
+		yosys -c eco/flow/synth.tcl
+
+# Changed registers' cones into the routed database
+patch-netlist: patch-synth eco
+	@$(STAMP) $(PATCH)/2_netlist.stamp \
+		--inputs $(BUILD)/1_synth.v $(BUILD)/6_eco.odb $(BUILD)/scan_chains.txt $(PATCH)/1_synth.v \
+		eco/flow/cone_diff.py eco/flow/netlist.tcl $(PATCH_FLOW) \
+		--outputs $(PATCH)/2_netlist.odb $(PATCH)/changed_nets.txt $(PATCH)/scan_chains.txt \
+		--log $(PATCH_LOGS)/2_netlist.log -- \
+		sh -c 'python3 eco/flow/cone_diff.py && $(OPENROAD) eco/flow/netlist.tcl'
+
+# Spare cells on a grid in the whitespace
+patch-spares: patch-netlist
+	@$(STAMP) $(PATCH)/3_spares.stamp \
+		--inputs $(PATCH)/2_netlist.odb eco/flow/spares.tcl $(PATCH_FLOW) \
+		--outputs $(PATCH)/3_spares.odb --log $(PATCH_LOGS)/3_spares.log -- \
+		$(OPENROAD) eco/flow/spares.tcl
+
+# New cells placed with every start cell locked
+patch-place: patch-spares
+	@$(STAMP) $(PATCH)/4_place.stamp \
+		--inputs $(PATCH)/3_spares.odb eco/flow/place.tcl $(PATCH_FLOW) \
+		--outputs $(PATCH)/4_place.odb --log $(PATCH_LOGS)/4_place.log -- \
+		$(OPENROAD) eco/flow/place.tcl
+
+# Changed nets rerouted and repaired
+patch-route: patch-place
+	@$(STAMP) $(PATCH)/5_route.stamp \
+		--inputs $(PATCH)/4_place.odb $(PATCH)/changed_nets.txt eco/flow/route.tcl $(PATCH_FLOW) \
+		--outputs $(PATCH)/5_route.odb --log $(PATCH_LOGS)/5_route.log -- \
+		$(OPENROAD) eco/flow/route.tcl
+
+# Fill, extraction and GDS
+patch-finish: patch-route
+	@$(STAMP) $(PATCH)/7_final.stamp \
+		--inputs $(PATCH)/5_route.odb eco/flow/finish.tcl eco/flow/gds.py $(PATCH_FLOW) \
+		--outputs $(PATCH)/7_final.odb $(PATCH)/7_final.gds --log $(PATCH_LOGS)/7_final.log -- \
+		sh -c '$(OPENROAD) eco/flow/finish.tcl && klayout -b -r eco/flow/gds.py'
+
+# Picture of the ECO layout with the spares and the changed cells marked
+patch-picture: patch-finish
+	$(OPENROAD) eco/flow/picture.tcl
+	python3 eco/flow/picture.py
+
+# The ECO's views, by the release's view scripts in a root of their own
+patch-views: patch-finish
+	bash eco/flow/views_root.sh $(PATCH)/views_root $(PATCH)
+	env MODEL_COMPARE_DIR=$(PATCH)/checks/model_compare CHECK_VIEWS_DIR=$(PATCH)/checks/check_views \
+		$(MAKE) --no-print-directory -C $(PATCH)/views_root write-views BUILD=$(PATCH) VIEWS=$(PATCH)/views
+
+# CI: the ECO configuration's lock, design and bench on the patched copy
+ci-patch: patch-src
+	signoff run signoff/wight_dpd_patch.toml --only lock,design,bench \
+		--out build/signoff/ci-patch -j $(SIGNOFF_JOBS)
 
 # CI: flow through global placement with its checks
 ci-flow: global_place

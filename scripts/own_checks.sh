@@ -3,8 +3,13 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
-build=build/wight_dpd
+build=${OWN_BUILD:-build/wight_dpd}
+files=${OWN_FILES:-rtl/files.f}
+work=${OWN_WORK:-build/checks}
+export SCAN_SHIFT_DIR=$work/scan_shift FOUR_STATE_DIR=$work/four_state
+export CLOCK_REPORT_DIR=$work/clock_report SHIFT_TIMING_DIR=$work/shift_timing
 failed=()
+echo "own_checks: database $build/7_final.odb, design files from $files"
 
 # Run one check and remember a failure
 run_check() {
@@ -20,7 +25,7 @@ run_check() {
 }
 
 run_check scan_shift bash scripts/scan_shift.sh $build/7_final.odb $build/scan_chains.txt
-run_check four_state bash scripts/four_state.sh rtl/files.f
+run_check four_state bash scripts/four_state.sh $files
 run_check slvt_share scripts/slvt_share.tcl $build/7_final.odb
 run_check floorplan env CHECK_ODB=$build/7_final.odb CHECK_CELLS=1 openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 run_check clock_report scripts/clock_report.tcl $build/7_final.odb $build/7_final.spef
