@@ -16,7 +16,7 @@ SESSION := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
 .PHONY: all synth floorplan pdn global_place place picture picture-final cts route eco finish views write-views \
 	signoff ci ci-function ci-flow ci-early check-floorplan check-demo clean-flow \
 	patch-src patch-synth patch-netlist patch-spares patch-place patch-route patch-finish \
-	patch-picture patch-views ci-patch
+	patch-picture patch-views patch-mutants ci-patch
 
 all: place picture
 
@@ -195,6 +195,10 @@ patch-views: patch-finish
 	env MODEL_COMPARE_DIR=$(PATCH)/checks/model_compare CHECK_VIEWS_DIR=$(PATCH)/checks/check_views \
 		$(MAKE) --no-print-directory -C $(PATCH)/views_root write-views BUILD=$(PATCH) VIEWS=$(PATCH)/views
 
+# Mutants of the handshake lines that the patch changes, against the bench
+patch-mutants: patch-src
+	bash tests/eco/mutants.sh
+
 # CI: the ECO configuration's lock, design and bench on the patched copy
 ci-patch: patch-src
 	signoff run signoff/wight_dpd_patch.toml --only lock,design,bench \
@@ -225,20 +229,29 @@ check-demo: views
 	bash tests/checks/check_views_bad.sh
 	bash tests/checks/model_compare_bad.sh
 
-# Sign-off: the command on the final database in both modes (the working
-# bars, then the release bars in a folder of their own), and the own checks
-# beside it. SIGNOFF_ARGS=--record writes the first run's figures to
-# runs/signoff.csv, which the release run's record check then compares.
+# Sign-off: the command on release 1.0.1's final database and on the release
+# 1.1 ECO's, each in the working bars and then the release bars in a folder of
+# its own, with the own checks on both databases beside them.
+# SIGNOFF_ARGS=--record writes the working runs' figures to runs/signoff.csv,
+# which the release runs' record checks then compare.
 SIGNOFF_ARGS ?=
-signoff: views
+OWN_PATCH := OWN_BUILD=$(PATCH) OWN_FILES=$(PATCH_SRC)/rtl/files.f OWN_WORK=$(PATCH)/checks
+signoff: views patch-views
 	@mkdir -p build/checks
 	@status=0; \
-	bash scripts/own_checks.sh > build/checks/own_checks.log 2>&1 & own=$$!; \
+	( own=0; \
+	  bash scripts/own_checks.sh > build/checks/own_checks.log 2>&1 || own=1; \
+	  env $(OWN_PATCH) bash scripts/own_checks.sh > build/checks/own_checks_patch.log 2>&1 || own=1; \
+	  bash tests/eco/mutants.sh >> build/checks/own_checks_patch.log 2>&1 || own=1; \
+	  exit $$own ) & own=$$!; \
 	signoff run signoff/wight_dpd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/wight_dpd.toml -j $(SIGNOFF_JOBS) --release \
 		--out build/signoff/wight_dpd-release || status=1; \
+	signoff run signoff/wight_dpd_patch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/wight_dpd_patch.toml -j $(SIGNOFF_JOBS) --release \
+		--out build/signoff/wight_dpd-patch-release || status=1; \
 	wait $$own || status=1; \
-	cat build/checks/own_checks.log; \
+	cat build/checks/own_checks.log build/checks/own_checks_patch.log; \
 	exit $$status
 
 # CI: bench, coverage and mutants on the RTL, the flow through global

@@ -171,3 +171,62 @@ the requirements; the design was changed where they held.
      - Shadow writes are refused while a swap is pending, and STATUS shows
        SWAP_PENDING.
      - ``forward``: a shadow write just before and just after the boundary
+
+Release 1.1
+-----------
+
+The plan of release 1.1 (the completion rule of the Wight-DPD interface,
+section Access completion and commit points, put into the routed database as
+a functional ECO with spare cells) was read against the requirements before
+the change was written. Cases R3-1 to R3-5 are that reading's. The changed
+handshake was then worked cycle by cycle through each reset asserted and
+released in each cycle of a transfer, at the resets' minimum lengths, by a
+reader with no part in the change; cases from R3-6 on are the faults it
+showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - CLEAR_SUMS was acknowledged at the edge that starts the sequencer, two
+       edges before the correlator's first clear write, so a core reset in
+       between gave OKAY with every sum unchanged.
+     - blocks a requirement
+     - CLEAR_SUMS commits at its first running-sum write, and the register
+       file raises the acknowledge on the correlator's write strobe.
+     - ``reset_sweep``: the CLEAR_SUMS sweep
+   * - R3-2
+     - The rule first read "pslverr exactly when the access had no effect",
+       which would flag every read and every accepted no-op write.
+     - likely miss
+     - The rule is stated as refused, not as no effect. Reads, a COMMAND
+       write of 0, ABORT while idle and SWAP while pending stay OKAY.
+     - ``reset_sweep``: the read sweep, and ``apb``: the no-op commands
+   * - R3-3
+     - Spare flip-flops and the patch's new flip-flops fail the floorplan
+       check's rules that every flip-flop is a scan flip-flop in a chain.
+     - blocks a requirement
+     - New flip-flops are swapped for their scan twins and stitched into the
+       shortest chain. The check exempts spare flip-flops by name, with the
+       reason, and fails on any other flip-flop outside a chain.
+     - Floorplan check and scan shift simulation on the ECO database
+   * - R3-4
+     - A frozen-layout exception for an added flip-flop matches nothing
+       unless the clock tree is among the kept items.
+     - likely miss
+     - The ECO configuration keeps the clock tree, and lists under its
+       exceptions only what the change removes and the flip-flops it adds to
+       the tree.
+     - Sign-off ``frozen`` check of the ECO configuration
+   * - R3-5
+     - Pointing ``make views`` at the ECO would lose release 1.0.1's views.
+     - likely miss
+     - ``make views`` keeps building release 1.0.1's views, and
+       ``make patch-views`` writes the ECO's into a folder of its own.
+     - The release run's comparison of both databases and both view sets

@@ -204,9 +204,12 @@ Resets
 
 ``sample_in`` and ``obs_in`` are ignored while the core is in reset.
 
-An APB access that starts 10 ``clk`` cycles or more after ``rst_n`` is
-sampled low, and before the reset status has crossed back (4 ``pclk`` cycles
-after the core leaves reset at most), is refused. An access that meets either
+An APB access that the bridge takes up 10 ``clk`` cycles or more after
+``rst_n`` is sampled low, and before the reset status has crossed back (4
+``pclk`` cycles after the core leaves reset at most), is refused. After
+``presetn``, the bridge takes up an access only once its synchronizers show
+the core's reset status, so an access held back by ``presetn`` is judged by
+the status at that time. An access that meets either
 edge of a core reset can be refused or accepted, and its completion says
 which: it ends with ``apb_pslverr`` exactly when it was refused, a refused
 access has no effect, and an accepted write has taken effect to its commit
