@@ -179,10 +179,13 @@ The plan of release 1.1 (the completion rule of the Wight-DPD interface,
 section Access completion and commit points, put into the routed database as
 a functional ECO with spare cells) was read against the requirements before
 the change was written. Cases R3-1 to R3-5 are that reading's. The changed
-handshake was then worked cycle by cycle through each reset asserted and
-released in each cycle of a transfer, at the resets' minimum lengths, by a
-reader with no part in the change; cases from R3-6 on are the faults it
-showed.
+handshake was then reviewed apart from its writing: worked cycle by cycle
+through each reset asserted and released in each cycle of a transfer, at the
+resets' minimum lengths, and simulated in 93,320 reset trials (Icarus, every
+target class, rst_n, presetn and both, released in either order, with each
+synchronizer at its nominal latency or one cycle more). No trial broke the
+completion rule. Cases R3-6 to R3-8 are the three places where the documents
+did not match the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +233,34 @@ showed.
      - ``make views`` keeps building release 1.0.1's views, and
        ``make patch-views`` writes the ECO's into a folder of its own.
      - The release run's comparison of both databases and both view sets
+   * - R3-6
+     - The interface said that an access in progress when ``presetn`` falls
+       gets no completion. The bridge is reset through its synchronizer and
+       runs on for up to four ``pclk`` edges, so a GAIN write cut 15.86 ns in
+       completed OKAY 19.14 ns after ``presetn`` fell, in 44 of 325 trials.
+       Release 1.0.1 did the same.
+     - low
+     - The interface (section Resets) states that the access can still
+       complete in those edges, by the completion rule.
+     - ``reset_sweep``: the ``presetn`` sweeps accept a completion, checked
+       against the rule, or none
+   * - R3-7
+     - The specification said that the read data and the error load at the
+       edge that raises the acknowledge. For SHADOW writes, commands and
+       CLEAR_SUMS they load at edge 2 and the acknowledge rises at edge 3 or
+       5, and for running-sum reads the error loads at edge 2.
+     - low
+     - The specification, the RTL comment and the crossing's reason say "no
+       later than the edge that raises the acknowledge, and held while it is
+       high", which is the property the crossing needs.
+     - Sign-off ``crossings`` on the ECO database
+   * - R3-8
+     - From an all-unknown start with both resets at their minimum lengths,
+       ``presetn`` asserted 14 ns or more after ``rst_n`` left the core's
+       request synchronizer unknown for up to 13 edges after the core left
+       reset (release 1.0.1 from 17 ns on).
+     - low
+     - The integration notes (section Resets) ask for ``presetn`` no later
+       than about two ``pclk`` cycles after ``rst_n`` at power-on.
+     - Four-state reset simulation on the patched RTL, both resets asserted
+       together

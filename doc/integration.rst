@@ -310,7 +310,15 @@ flip-flops each. They can be released in any order.
        normally.
 
 The 32 cycles include more than two ``pclk`` cycles for the core's reset
-status to reach the APB bridge. What happens to an access that meets a reset
+status to reach the APB bridge.
+
+At power-on, assert ``presetn`` no later than about two ``pclk`` cycles after
+``rst_n``. From release 1.1 the core's request synchronizer and acknowledge
+take no core reset and start known only by following the bridge's request to
+zero, which ``presetn`` clears. With ``presetn`` asserted 14 ns or more after
+``rst_n`` at their minimum lengths, the request synchronizer was still unknown
+when the core left reset in a four-state simulation (release 1.0.1 showed the
+same from 17 ns on). What happens to an access that meets a reset
 edge is given in the interface document, section Resets.
 
 Power

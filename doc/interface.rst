@@ -191,8 +191,11 @@ Resets
        until the reset status has crossed to ``pclk``, are refused.
    * - ``presetn`` alone
      - 4 ``pclk`` cycles, with ``pclk`` running
-     - The APB bridge returns to idle and ``apb_irq`` is low, and the access
-       in progress gets no completion. The core is untouched: an access whose
+     - The APB bridge returns to idle and ``apb_irq`` is low. Because the
+       bridge is reset through its synchronizer, it runs on for up to four
+       ``pclk`` edges after ``presetn`` falls, and an access can still
+       complete in that time, by the rules below. Otherwise the access in
+       progress gets no completion. The core is untouched: an access whose
        request the bridge had raised completes there as if it had been
        answered (it takes effect, or is refused, by the rules below), and its
        result is dropped; one whose request was not yet raised has no effect.

@@ -524,8 +524,8 @@ acknowledge with one that carries an error, so every request is answered
 exactly once, and the core does not take a request that already has its
 acknowledge. Once it has raised the request, the bridge waits for that
 answer alone: the core's reset status only refuses an access before the
-request is raised. The read data and the error load at the edge that raises
-the acknowledge and hold while it is high. CLEAR_SUMS commits at its first
+request is raised. The read data and the error load no later than the edge
+that raises the acknowledge, and hold while it is high. CLEAR_SUMS commits at its first
 running-sum write, which the register file sees as the correlator's write
 strobe while the sequencer gives it the memory. These flip-flops without a
 core reset still start known: ``presetn`` clears the bridge's request, and with

@@ -178,8 +178,8 @@ diff -ruN a/rtl/dpd_regs.v b/rtl/dpd_regs.v
      // Load held response
      // No reset here, so a core reset after the acknowledge leaves the value
 -    // that the bridge is about to take.
-+    // that the bridge is about to take. It loads at the edge that raises the
-+    // acknowledge and never while the acknowledge is high.
++    // that the bridge is about to take. It loads no later than the edge that
++    // raises the acknowledge and never while the acknowledge is high.
      always @(posedge gclk) begin
 -        if (state == STATE_EXECUTE) begin
 +        if (refuse_reset && request_sync && !ack) begin

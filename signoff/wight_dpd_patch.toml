@@ -127,7 +127,7 @@ reason = "held by the bridge from before the request rises until the acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cross_rdata", "u_regs.cross_error"]
-reason = "loaded by the core at the edge that raises its acknowledge and held while it is high, and taken by the bridge only after the synchronized acknowledge"
+reason = "loaded by the core no later than the edge that raises its acknowledge and held while it is high, and taken by the bridge only after the synchronized acknowledge"
 
 # Unread inputs
 [[allow]]
