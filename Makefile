@@ -143,18 +143,20 @@ patch-src:
 # Synthesis of the patched RTL with the release's settings
 patch-synth: patch-src | $(PATCH_LOGS)
 	@$(STAMP) $(PATCH)/1_synth.stamp --lists $(PATCH_SRC)/rtl/files.f \
-		--inputs eco/flow/synth.tcl flow/synth.tcl flow/abc_speed.script flow/settings.tcl \
+		--inputs eco/rtl.patch $(wildcard eco/tb.patch) eco/flow/patch_src.sh eco/flow/synth.tcl \
+		flow/synth.tcl flow/abc_speed.script flow/settings.tcl \
 		--outputs $(PATCH)/1_synth.v --log $(PATCH_LOGS)/1_synth.log -- \
 		yosys -c eco/flow/synth.tcl
 
-# Changed registers' cones into the routed database
+# Changed registers' cones into the routed database, proved against the
+# patched synthesis
 patch-netlist: patch-synth eco
 	@$(STAMP) $(PATCH)/2_netlist.stamp \
-		--inputs $(BUILD)/1_synth.v $(BUILD)/6_eco.odb $(BUILD)/scan_chains.txt $(PATCH)/1_synth.v \
-		eco/flow/cone_diff.py eco/flow/netlist.tcl $(PATCH_FLOW) \
-		--outputs $(PATCH)/2_netlist.odb $(PATCH)/changed_nets.txt $(PATCH)/scan_chains.txt \
+		--inputs $(BUILD)/6_eco.odb $(BUILD)/1_synth.v $(BUILD)/scan_chains.txt $(PATCH)/1_synth.v \
+		eco/flow/netlist.tcl eco/flow/cone_diff.py eco/flow/cone_prove.py flow/settings.tcl flow/scan.tcl \
+		--outputs $(PATCH)/2_netlist.odb $(PATCH)/2_netlist.v $(PATCH)/changed_nets.txt $(PATCH)/scan_chains.txt \
 		--log $(PATCH_LOGS)/2_netlist.log -- \
-		sh -c 'python3 eco/flow/cone_diff.py && $(OPENROAD) eco/flow/netlist.tcl'
+		$(OPENROAD) eco/flow/netlist.tcl
 
 # Spare cells on a grid in the whitespace
 patch-spares: patch-netlist
@@ -231,10 +233,12 @@ check-demo: views
 
 # Sign-off: the command on release 1.0.1's final database and on the release
 # 1.1 ECO's, each in the working bars and then the release bars in a folder of
-# its own, with the own checks on both databases beside them.
+# its own, with the own checks on both databases beside them. The two
+# databases are judged side by side, each with half of SIGNOFF_JOBS.
 # SIGNOFF_ARGS=--record writes the working runs' figures to runs/signoff.csv,
 # which the release runs' record checks then compare.
 SIGNOFF_ARGS ?=
+HALF_JOBS = $$(( ($(SIGNOFF_JOBS) + 1) / 2 ))
 OWN_PATCH := OWN_BUILD=$(PATCH) OWN_FILES=$(PATCH_SRC)/rtl/files.f OWN_WORK=$(PATCH)/checks
 signoff: views patch-views
 	@mkdir -p build/checks
@@ -244,13 +248,20 @@ signoff: views patch-views
 	  env $(OWN_PATCH) bash scripts/own_checks.sh > build/checks/own_checks_patch.log 2>&1 || own=1; \
 	  bash tests/eco/mutants.sh >> build/checks/own_checks_patch.log 2>&1 || own=1; \
 	  exit $$own ) & own=$$!; \
-	signoff run signoff/wight_dpd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/wight_dpd.toml -j $(SIGNOFF_JOBS) --release \
-		--out build/signoff/wight_dpd-release || status=1; \
-	signoff run signoff/wight_dpd_patch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/wight_dpd_patch.toml -j $(SIGNOFF_JOBS) --release \
-		--out build/signoff/wight_dpd-patch-release || status=1; \
+	( result=0; \
+	  signoff run signoff/wight_dpd.toml -j $(HALF_JOBS) $(SIGNOFF_ARGS) || result=1; \
+	  signoff run signoff/wight_dpd.toml -j $(HALF_JOBS) --release \
+		--out build/signoff/wight_dpd-release || result=1; \
+	  exit $$result ) > build/checks/signoff_release_1_0_1.log 2>&1 & base=$$!; \
+	( result=0; \
+	  signoff run signoff/wight_dpd_patch.toml -j $(HALF_JOBS) $(SIGNOFF_ARGS) || result=1; \
+	  signoff run signoff/wight_dpd_patch.toml -j $(HALF_JOBS) --release \
+		--out build/signoff/wight_dpd-patch-release || result=1; \
+	  exit $$result ) > build/checks/signoff_patch.log 2>&1 & patch=$$!; \
+	wait $$base || status=1; \
+	wait $$patch || status=1; \
 	wait $$own || status=1; \
+	cat build/checks/signoff_release_1_0_1.log build/checks/signoff_patch.log; \
 	cat build/checks/own_checks.log build/checks/own_checks_patch.log; \
 	exit $$status
 
