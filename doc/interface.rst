@@ -369,7 +369,9 @@ in which two requests meet on one register, memory or bank is listed here.
    * - Case
      - Outcome
    * - Any access while the core is in reset or its reset status is crossing
-     - Refused
+     - Refused by the bridge itself, with no handshake: the access ends
+       after exactly one wait state (``apb_pready`` is low in the first cycle
+       of the access phase and high in the second)
    * - Unmapped address, or a write to an RO register
      - Refused
    * - Write to SHADOW while BUSY

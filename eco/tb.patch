@@ -1,13 +1,96 @@
-Release 1.1 testbench: adds the reset_sweep test, which sweeps rst_n, presetn and both
-through every clk cycle of a SUM_LO and SUM_HI pair, a CLEAR_SUMS and a running-sum read.
+Release 1.1 testbench: adds the reset_sweep test, which sweeps rst_n, presetn and both through every clk cycle
+of a SUM_LO and SUM_HI pair, a CLEAR_SUMS and a running-sum read, and checks the bridge's own refusal in a core reset.
 
 diff -ruN a/tb/wight_dpd_tb.sv b/tb/wight_dpd_tb.sv
 --- a/tb/wight_dpd_tb.sv
 +++ b/tb/wight_dpd_tb.sv
-@@ -765,6 +765,512 @@
-     $display("resets: %0d core resets, %0d swaps checked", core_resets, model_swaps);
+@@ -15,6 +15,8 @@
+   localparam int APB_WAIT_LIMIT = 2000;
+   localparam int RESET_CLK_MIN = 32;
+   localparam int RESET_PCLK_MIN = 4;
++  localparam int REFUSE_AFTER_CLK = 10;
++  localparam int SYNC_SETTLE_PCLK = 4;
+   localparam int IMPULSE_CYCLE = 24;
+   localparam real PCLK_PERIOD = 5.0;
+ 
+@@ -126,6 +128,14 @@
+ 
+   always @(negedge rst_n) core_resets <= core_resets + 1;
+ 
++  // Count the edges that have sampled each reset's present level
++  int core_reset_edges = 0;
++  int apb_live_edges = 0;
++  int bridge_refusals = 0;
++
++  always @(posedge clk) core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
++  always @(posedge pclk) apb_live_edges <= presetn ? apb_live_edges + 1 : 0;
++
+   always @(posedge clk) begin
+     if (core_cycles > watchdog_limit) begin
+       $display("BENCH FAIL watchdog after %0d core cycles (frame cycle %0d)", core_cycles, frame);
+@@ -321,6 +331,9 @@
+   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit hold,
+                               output logic [31:0] rdata, output logic slverr, output bit aborted);
+     int waits;
++    int reset_cycles;
++    int resets;
++    bit in_reset;
+     aborted = 1'b0;
+     rdata = '0;
+     slverr = 1'b0;
+@@ -329,6 +342,12 @@
+       return;
+     end
+ 
++    // Note an access that starts once the core reset has crossed. One that starts within a few pclk cycles
++    // of presetn is left out, because the bridge can hold it until its synchronizers show the core's state.
++    reset_cycles = core_reset_edges - 1;
++    resets = core_resets;
++    in_reset = reset_cycles >= REFUSE_AFTER_CLK && apb_live_edges >= SYNC_SETTLE_PCLK;
++
+     // Drive the setup phase
+     #(APB_DRIVE_NS);
+     apb_psel = 1'b1;
+@@ -350,6 +369,7 @@
+         aborted = 1'b1;
+         return;
+       end
++      if (waits <= 1) in_reset = in_reset && rst_n === 1'b0 && core_resets == resets;
+       if (apb_pready === 1'b1) break;
+       if (apb_pready !== 1'b0) bench_fail($sformatf("apb_pready unknown in an access to %03h", addr));
+       waits += 1;
+@@ -361,11 +381,24 @@
+     if ($isunknown(slverr)) bench_fail($sformatf("apb_pslverr unknown in an access to %03h", addr));
+     if (!write && !slverr && $isunknown(rdata)) bench_fail($sformatf("apb_prdata unknown in a read of %03h", addr));
+ 
++    // Expect the bridge's own refusal while rst_n stays low through the second access cycle
++    if (in_reset) begin
++      if (waits != 1 || slverr !== 1'b1)
++        bench_fail($sformatf("%s of %03h from clk cycle %0d of a core reset: %0d wait states and pslverr %0d, expected a refusal after exactly one wait state",
++                             write ? "write" : "read", addr, reset_cycles, waits, slverr));
++      bridge_refusals += 1;
++    end
++
+     // Wait for the completion edge
+     @(posedge pclk);
+     if (!hold) apb_idle();
    endtask
  
++  task automatic report_refusals(input string test);
++    if (bridge_refusals == 0) bench_fail($sformatf("%s: no access fell inside a core reset, so the bridge's refusal went unchecked", test));
++    $display("%s: %0d accesses inside a core reset refused by the bridge after one wait state", test, bridge_refusals);
++  endtask
++
+   task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output logic slverr);
+     bit aborted;
+@@ -763,6 +796,514 @@
+     if (worst_latency < 0) bench_fail("no impulse reached dac_out");
+     $display("FIGURE forward_latency %0d", worst_latency);
+     $display("resets: %0d core resets, %0d swaps checked", core_resets, model_swaps);
++    report_refusals("resets");
++  endtask
++
 +  // Reset sweep
 +  // A core reset, presetn, or both, asserted in each clk cycle of a SUM_LO then SUM_HI pair, a CLEAR_SUMS and a
 +  // running-sum read. The running sums and the SUM_LO staging word take no reset, so they show what an access
@@ -512,12 +595,11 @@ diff -ruN a/tb/wight_dpd_tb.sv b/tb/wight_dpd_tb.sv
 +        sweep_access(kind, reset_kind, names[kind]);
 +    end
 +    $display("reset_sweep: %0d core resets", core_resets);
-+  endtask
-+
++    report_refusals("reset_sweep");
+   endtask
+ 
    // Vector files
-   task automatic open_check(input string path);
-     int fd;
-@@ -1207,6 +1713,7 @@
+@@ -1207,6 +1748,7 @@
      if (!$value$plusargs("test=%s", test_name)) bench_fail("no +test=NAME given");
      $display("bench: test %s, clk period %0.4f ns, pclk period %0.1f ns", test_name, period_ns, PCLK_PERIOD);
      if (test_name == "resets") run_resets();

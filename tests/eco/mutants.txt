@@ -15,3 +15,5 @@ error_loaded_over_ack | rtl/dpd_regs.v | if (refuse_reset && request_sync && !ac
 refusal_reported_okay | rtl/dpd_regs.v | error_hold <= 1'b1; | error_hold <= 1'b0;
 clear_write_any_owner_cycle | rtl/wight_dpd.v | assign clear_write = (sum_owner == 2'd1) && corr_sum_ce && corr_sum_we; | assign clear_write = (sum_owner == 2'd1);
 bridge_refuses_on_core_reset | rtl/dpd_apb_bridge.v | pslverr <= cross_error; | pslverr <= cross_error || !ready_sync;
+bridge_refusal_dropped | rtl/dpd_apb_bridge.v | if (settle[1] && !ready_sync) begin | if (settle[1] && 1'b0) begin
+core_ready_high_in_reset | rtl/dpd_regs.v | ready <= 1'b0; | ready <= 1'b1;
