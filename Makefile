@@ -119,9 +119,9 @@ write-views:
 		--inputs $(BUILD)/7_final.v $(BUILD)/7_final.spef $(VIEWS)/wight_dpd_func.sdc $(VIEWS)/wight_dpd_shift.sdc \
 		$(MODEL_SCRIPTS) $(SESSION) \
 		--outputs $(foreach model,$(MODELS),$(BUILD)/models/$(model).lib) --log $(LOGS)/models.log -- \
-		env VIEWS_DIR=$(VIEWS) sh flow/models.sh
+		env VIEWS_DIR=$(VIEWS) MODEL_BUILD=$(BUILD) sh flow/models.sh
 	for model in $(MODELS); do cp $(BUILD)/models/$$model.lib $(VIEWS)/wight_dpd_$$model.lib; done
-	VIEWS_DIR=$(VIEWS) scripts/check_views.tcl
+	VIEWS_DIR=$(VIEWS) VIEWS_BUILD=$(BUILD) scripts/check_views.tcl
 	VIEWS_DIR=$(VIEWS) python3 scripts/model_compare.py
 	@echo "views: wrote $(VIEWS)"
 

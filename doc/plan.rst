@@ -741,6 +741,92 @@ alone; with M8 and M9 halved and M7 left at 21.6 um it read 1.65% and
 3.04%, which names M7 as the narrow part. Run 06 built this grid from the
 start, and its sign-off read the same 1.02% and 1.29%.
 
+Spare cells
+-----------
+
+Release 1.1 adds spare cells in the same all-layer change as its functional
+ECO, so that a later fix can be made in the metal layers alone. They stand in
+groups on a regular grid, in whitespace of the release 1.0.1 layout, and no
+existing cell is moved to make room for them.
+
+A group must lie within about 25 um of any point of the logic, measured along
+the routing directions (x plus y). A grid of pitch p_x by p_y meets this when
+(p_x + p_y) / 2 is at most 25 um. The 193.81 x 96.93 um core therefore takes
+8 columns and 4 rows at a pitch of 24.23 um, which leaves 24.2 um from any
+core point to its grid point. Each grid point stands for the logic cells
+whose centres lie in its square (its region). A point that falls inside an
+SRAM, its halo or the 2 um beyond it, or within 3 um of the south or west
+core edge, moves to the centroid of its region's logic (8 points, all in the
+top two rows, move into the channels beside the SRAMs). A region with less
+than a tenth of the mean logic of a region gets no group: the two regions
+under the SRAMs hold 95 and 35 cells, within reach of their neighbours'
+groups. This leaves 30 groups.
+
+Every group holds a base set of 11 cells: two inverters, two 2-input NANDs,
+two 2-input NORs, an AOI21, an OAI21, a 2-to-1 mux, a buffer and a scan
+flip-flop. A group grows to 1% of its region's logic cells where that is more
+than 11, and the cells beyond the base set are shared out in proportion to
+the functions of the region's own cells, sorted as below. The groups along
+the south edge, over the forward path's adders, so take 4 or 5 XNOR2 spares,
+and those of the middle rows more NAND, NOR, AOI and OAI spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Release cells counted
+     - Spare cell
+   * - Inverter
+     - INV, CKINVDC
+     - INVx1_ASAP7_75t_R
+   * - NAND
+     - NAND, AND
+     - NAND2x1_ASAP7_75t_R
+   * - NOR
+     - NOR, OR
+     - NOR2x1_ASAP7_75t_R
+   * - AOI
+     - AO, AOI, A2O1A1I (other than the two-pair forms)
+     - AOI21x1_ASAP7_75t_R
+   * - OAI
+     - OA, OAI, O2A1O1I (other than the two-pair forms)
+     - OAI21x1_ASAP7_75t_R
+   * - Mux
+     - AO22, AOI22, OA22, OAI22 and their 222 forms
+     - AO22x1_ASAP7_75t_R, with a group inverter on the select
+   * - Arithmetic
+     - XOR, XNOR, MAJ, FA, HA
+     - XNOR2x2_ASAP7_75t_R
+   * - Buffer
+     - BUF, HB
+     - BUFx2_ASAP7_75t_R
+   * - Flip-flop
+     - SDFH, DFF
+     - SDFHx1_ASAP7_75t_L
+
+The kit's views hold no 2-to-1 mux cell, and synthesis builds muxes from AO22
+and OA22 cells, so the spare mux is an AO22 with one of the group's inverters
+on the select. A metal-only fix cannot change a cell's threshold flavor: the
+gates are RVT like most of the logic, and the flip-flop is the LVT scan twin
+that every register uses.
+
+Every spare input is tied to a TIELOx1 cell of its group, with at most 24
+inputs on one tie cell (the flow's fanout limit is 25). Outputs are open. The
+spare flip-flop's clock pin is tied low too, which keeps it out of the clock
+tree and the scan chains. A metal-only change that takes a spare flip-flop
+cuts its clock pin from the tie net and joins it to the nearest leaf net of
+the register tree (every leaf buffer drives its cluster on M2 to M4 within a
+few microns), and joins SE to ``scan_en`` and SI and QN into the chain whose
+neighbour it is placed beside. The floorplan check exempts spare flip-flops
+from the chain rules by name (``spare_*``) and fails on a spare flip-flop
+that is chained, clocked, driven or loaded. Spare gates and tie cells are
+dont_touch, so that repair never sizes, moves or removes them. The spare
+flip-flops are not, because the clock tree builder stops on a dont_touch
+register (ODB-0370).
+
+Spares are counted apart from the logic in every cell figure. The ECO's
+report gives their count, area and the utilization with and without them.
+
 Electrical limits
 -----------------
 

@@ -108,3 +108,12 @@ the figures of the last full sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 6,468 (final, no fill or taps)
+   * - 11 release 1.1 functional ECO and spare cells, on run 10's routed database (working build)
+     - this commit
+     - GDS and ECO sign-off (OPEN: two setup goals), views built once
+     - +7.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 6,534 (final, spares included)

@@ -83,6 +83,19 @@ switch $fault {
         [$inst findITerm SI] disconnect
     }
     sync_end {}
+    spare_name {
+        # A spare flop loses its spare name
+        set spares [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+        if {![llength $spares]} { error "check_floorplan: no spare flop to rename" }
+        [lindex $spares 0] rename "u_fault.stray_q"
+    }
+    spare_chained {
+        # A chained flop takes a spare name
+        foreach inst [$block getInsts] {
+            if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} break
+        }
+        $inst rename "spare_fault_flop"
+    }
     layers { set signal_layers {M2 M8} }
     wire_layer {
         # One signal net gets a wire segment on M8, above the signal layers
@@ -301,9 +314,43 @@ for {set index 0} {$index <= $scan_clk_chains} {incr index} {
 set core_lengths [lrange $lengths 0 end-1]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 if {$spread > 1} { lappend chain_problems "clk chains differ by $spread flops" }
-if {[dict size $seen] != [llength $scan_flops]} { lappend chain_problems "[expr {[llength $scan_flops] - [dict size $seen]}] scan flops are in no chain" }
+
+# Leave the spare flops out of the chains
+# A spare flop (release 1.1 ECO) waits for a metal-only fix with its clock and
+# inputs tied low and its output open, so it belongs in no chain and is
+# exempt by its name. A spare that is chained, clocked, driven or loaded is
+# no spare and fails, as does every other flop outside a chain.
+proc tied_low {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+set spare_flops {}
+set unchained 0
+foreach flop $scan_flops {
+    if {[dict exists $seen $flop]} {
+        if {[string match spare_* [$flop getName]]} { lappend chain_problems "spare [$flop getName] is in chain [dict get $seen $flop]" }
+        continue
+    }
+    if {![string match spare_* [$flop getName]]} {
+        incr unchained
+        continue
+    }
+    lappend spare_flops $flop
+    foreach pin {CLK D SE SI} {
+        set net [[$flop findITerm $pin] getNet]
+        if {$net eq "NULL" || ![tied_low $net]} { lappend chain_problems "spare [$flop getName] has $pin off a tie-low cell" }
+    }
+    set net [[$flop findITerm QN] getNet]
+    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        lappend chain_problems "spare [$flop getName] drives [$net getName]"
+    }
+}
+if {$unchained} { lappend chain_problems "$unchained scan flops are in no chain" }
 if {[llength $plain_flops]} { lappend chain_problems "[llength $plain_flops] flops have no scan twin" }
-verdict scan_chains [expr {[llength $chain_problems] == 0}] "lengths $lengths; [join $chain_problems {; }]"
+set spare_note [expr {[llength $spare_flops] ? ", [llength $spare_flops] spare flops outside them" : ""}]
+verdict scan_chains [expr {[llength $chain_problems] == 0}] "lengths $lengths$spare_note; [join $chain_problems {; }]"
 
 # Routing layers against the locked limits
 set limits [read [open signoff/wight_dpd.limits.toml]]

@@ -99,12 +99,24 @@ if {$spef ne ""} {
 
 # Find scan flops whose scan input is not timed
 # A flop whose clock edge never arrives still has a clock in its pin
-# properties, so the scan input's slack is what shows it.
+# properties, so the scan input's slack is what shows it. Spare flops
+# (spare_*) are left out: their clock and scan pins are tied low until a
+# metal-only change puts one into use.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        incr scan_flops
+    }
 }
-set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SI"]
+set scan_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SI"] {
+    if {![string match spare_* [get_full_name $pin]]} { lappend scan_inputs $pin }
+}
+puts "shift_timing: $corner $spare_flops spare flops left out"
 set unclocked {}
 foreach pin $scan_inputs {
     set setup_slack [get_property $pin slack_max]

@@ -17,6 +17,53 @@ flow/picture.py (`make picture-final`): each unit in its own colour as the
 legend names it, the six SRAMs in grey along the north edge, fill dark, and
 the pins in red on the south and west edges.
 
+## Release 1.1, in progress
+
+Release 1.1 removes the one exception to "a refused access has no effect":
+an APB access now ends with `apb_pslverr` exactly when it was refused, and
+an accepted write has taken effect to its commit point, whatever reset meets
+it (interface document, section Access completion and commit points). The
+change is a functional ECO on release 1.0.1's routed database, which stays
+as it is: the RTL and bench changes are patches in eco/ that make applies to
+a copy, and the ECO is built by its own stages (`make patch-*`, in
+build/patch) with its own sign-off configuration, signoff/wight_dpd_patch.toml,
+which includes the same locked limits and a frozen-layout table. The same
+all-layer change adds 30 groups of spare cells for later metal-only fixes
+(specification, section Spare cells).
+
+The figures below come from run 11 (runs/11_eco_release_1_1.rst), built in
+the working build folder and judged by `signoff run
+signoff/wight_dpd_patch.toml --record`. Every ECO script of this commit made
+it except eco/flow/route.tcl, which was revised once more after run 11 and
+whose output has not been judged. Its verdict is **SIGNOFF OPEN**:
+every check passed, the frozen layout among them, and two of the ECO's own
+goals stand in signoff/pending (setup at SS and TT). The release run from a
+clean clone has not been made, so release 1.1 is not signed off.
+
+| ECO figure | Release 1.0.1 (run 10) | ECO (run 11) |
+|---|---|---|
+| Cells added, removed, resized, moved | | 755 (201 cone gates, 544 spare and tie cells, 10 repair buffers), 174, 9, 0 |
+| Nets rerouted | | 759, every other net's wiring unchanged (sign-off `frozen`) |
+| Spare cells | | 483 and 61 tie cells, 62.4 um2; utilization 53.56% without, 53.90% with |
+| Setup WNS func SS / TT / FF | +27.5 / +283.4 / +335.0 ps | +7.1 / +276.9 / +335.2 ps (goal: at most 5 ps below) |
+| Hold WNS FF / SS | +10.3 / +18.1 ps | +10.8 / +18.9 ps |
+| Power (workload, TT) | 56.59 mW | 56.58 mW (goal: within 1%) |
+| Static IR drop VSS | 1.29% | 1.29% |
+
+The new test `reset_sweep` sweeps `rst_n`, `presetn` and both through every
+`clk` cycle of a SUM_LO and SUM_HI pair, a CLEAR_SUMS and a running-sum
+read, and reads the sums and the staging word back. On release 1.0.1's RTL
+it fails (`rst_n at clk cycle 13 of a pair: SUM_LO[48] pslverr, SUM_HI[48]
+pslverr, then ... the staging word 3781fd83`); on the patched RTL it passes,
+as do the other eight runs. tests/eco/mutants.sh plants 16 mutants in the
+changed lines, and the bench catches all of them.
+
+![Release 1.1 ECO layout](doc/images/eco_1_1.png)
+
+The ECO layout (eco/flow/picture.py): the units dimmed, the spare cells in
+cyan and the new and resized cells in white, most of them in the register
+file and the bridge on the west side.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit 09bdde5, signed off in run 10
@@ -112,6 +159,13 @@ Closed:
   349 ps and the skew from 88.7 to 61.3 ps.
 * The routed ECO reroutes only the nets that the repair changed and checks
   that every other wire is left as it was.
+* Release 1.1's completion rule and commit points in the interface
+  document, the RTL and bench patches in eco/, the `reset_sweep` test that
+  fails on release 1.0.1's RTL and passes on the patched one, the handshake
+  mutants (16 of 16 caught) and the design review rows R3-1 to R3-8.
+* The functional ECO and the spare cells on release 1.0.1's routed database,
+  with every check of the ECO's sign-off configuration passed, the frozen
+  layout among them (run 11), and the own checks on the ECO database.
 
 Open:
 
@@ -142,8 +196,22 @@ Open:
   rate and some of up to 0.1 near DC or half the sample rate (specification,
   section Singular test).
 * The solver synthesizes to about 6,900 cells against its estimate of 4,000.
-* An APB write whose acknowledge meets a core reset can take effect and still
-  end with `apb_pslverr` (interface document, section Resets).
+* Release 1.0.1 itself keeps the defect that an APB write whose acknowledge
+  meets a core reset can take effect and still end with `apb_pslverr`.
+  Release 1.1 removes it, and is not signed off yet:
+  * No clean clone has run `make signoff` with the ECO, which builds release
+    1.0.1's database and views, then the ECO's, and judges both.
+  * The ECO's setup at SS is 7.1 ps against its goal of 22.5 ps, and 276.9
+    against 278.4 ps at TT (signoff/pending). The ECO's routing script read
+    27.4 ps on the same path, from `u_regs.sum_high` through its repair
+    buffers into the new cone of `u_regs.cross_rdata[7]`; the difference is
+    not yet explained (runs/11_eco_release_1_1.rst).
+  * The ECO's views (`make patch-views`) were built in the working build;
+    their read-back first failed because scripts/check_views.tcl took the
+    release's database, which the Makefile now passes to it. They have not
+    yet been built in a release run.
+  * eco/flow/route.tcl was revised after run 11 and its output is not yet
+    judged.
 * The solver's modules each carry their own copy of the prefix-adder
   function.
 * The fakeram timing views are typical only; sign-off applies its derate to
@@ -159,7 +227,9 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks on the RTL, the flow through global placement with the
 flow and floorplan checks, the early sign-off of the placed database
 (`signoff run --early`) and the four-state reset simulation, and ends with
-each step's result and time. It takes about 20 minutes on 15 cores.
+each step's result and time. It also applies the release 1.1 patches to a
+copy and runs the ECO configuration's `lock`, `design` and `bench` checks on
+it. It takes about 10 minutes on 15 cores.
 
 Other targets:
 
@@ -169,7 +239,9 @@ Other targets:
 | `make views` | The hand-off views in build/views (GDS, LEF, Liberty of both modes at SS and FF, netlist, SPEF, one SDC per mode), read back by scripts/check_views.tcl and compared with flat timing by scripts/model_compare.py |
 | `make picture`, `picture-final` | The pictures of the placed and the final layout |
 | `make check-floorplan` | Utilization, keep-outs, pin sides and order, macro orientation, chains and layers on the placed database |
-| `make signoff` | The full sign-off run with the working bars, again with the release bars (build/signoff/wight_dpd-release), and the own checks, on the final database (SIGNOFF_ARGS=--record records the first run's figures) |
+| `make signoff` | Sign-off of release 1.0.1's final database and of the release 1.1 ECO's, side by side, each with the working bars and again with the release bars (build/signoff/wight_dpd-release and wight_dpd-patch-release), with the own checks on both databases and the handshake mutants (SIGNOFF_ARGS=--record records the working runs' figures) |
+| `make patch-synth`, `patch-netlist`, `patch-spares`, `patch-place`, `patch-route`, `patch-finish` | The release 1.1 ECO, one stage each, in build/patch from release 1.0.1's routed database |
+| `make patch-views`, `patch-picture`, `patch-mutants` | The ECO's hand-off views in build/patch/views, its layout picture, and the mutants of the changed handshake lines |
 | `make check-demo` | Every own check run once on a bad input, which it must reject |
 | `scripts/run_bench.sh [TEST]` | The testbench under Verilator, outside the sign-off command |
 | `python3 model/gen_cases.py` | Regenerates tests/cases from the reference model |
@@ -183,7 +255,8 @@ The project needs the installed tools of the ASAP7 design machine: Yosys (with
 `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
 Python 3 with NumPy, GNU make, and the `signoff` command, which is the
 project's sign-off. Only `SIGNOFF PASS` from `signoff run
-signoff/wight_dpd.toml` is signed off. The ASAP7 kit and its fakeram macros
+signoff/wight_dpd.toml` (release 1.0.1) or `signoff run
+signoff/wight_dpd_patch.toml` (the release 1.1 ECO) is signed off. The ASAP7 kit and its fakeram macros
 are read from `$FLOW_HOME/platforms/asap7` at run time.
 
 ## Layout of the repository
@@ -197,6 +270,7 @@ are read from `$FLOW_HOME/platforms/asap7` at run time.
 | constraints/ | SDC by mode: func, shift and the flow's own |
 | flow/ | One Yosys or OpenROAD script per stage, and the settings |
 | scripts/ | Own checks and flow helpers |
-| signoff/ | Sign-off configuration and the locked limits |
+| signoff/ | Sign-off configurations of release 1.0.1 and of the release 1.1 ECO, and the locked limits |
+| eco/ | The release 1.1 RTL and bench patches, and the ECO's stage scripts (eco/flow/) |
 | doc/ | Specification, interface, integration notes and design review |
 | runs/ | The run table and a record of each run that decided something |
