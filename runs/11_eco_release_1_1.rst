@@ -117,10 +117,16 @@ multiplexer into the new cone of ``u_regs.cross_rdata[7]``::
 The routing script read 27.4 ps on the same database, so its timing and
 sign-off's differ on this path by 20 ps, where they agreed for release
 1.0.1. Both goals stand in signoff/pending until the cause is found and the
-path repaired. The hand-off views of the ECO (``make patch-views``) and the
-sign-off mutants (30 drawn over the patched copy, with the two survivors in
-the bridge's reset refusal answered by a better test) are in the README's
-status.
+path repaired. The sign-off mutants of the patched copy passed once the
+two survivors in the bridge's reset refusal had a better test.
+
+The ECO's hand-off views (the ``write-views`` recipe on build/patch, from a
+root whose flow settings name that folder) read back with every view passing,
+and the model comparison passed at 5,208 checks, exactly -3.00 ps at the
+constraints' drivers. Two faults were found on the way and fixed in the
+Makefile: ``flow/models.sh`` wrote its models to the release's build folder,
+and ``scripts/check_views.tcl`` compared the views with the release's
+database, until the recipe passed each its build folder.
 
 The own checks on the ECO database: scan shift through all nine chains,
 four-state reset, SLVT share, floorplan (49 spare flip-flops outside the

@@ -206,8 +206,10 @@ Open:
     27.4 ps on the same path, from `u_regs.sum_high` through its repair
     buffers into the new cone of `u_regs.cross_rdata[7]`; the difference is
     not yet explained (runs/11_eco_release_1_1.rst).
-  * The ECO's views (`make patch-views`) were built in the working build;
-    their read-back first failed because scripts/check_views.tcl took the
+  * The ECO's views (`make patch-views`) were built from run 11's database
+    in the working build: every view read back, and the model comparison
+    passed at 5,208 checks (exactly -3.00 ps at the constraints' drivers).
+    Their read-back first failed because scripts/check_views.tcl took the
     release's database, which the Makefile now passes to it. They have not
     yet been built in a release run.
   * eco/flow/route.tcl was revised after run 11 and its output is not yet
