@@ -131,7 +131,7 @@ write-views:
 PATCH := build/patch
 PATCH_SRC := $(PATCH)/src
 PATCH_LOGS := $(PATCH)/logs
-PATCH_FLOW := eco/flow/common.tcl flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+PATCH_FLOW := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
 export PATCH_DIR := $(PATCH)
 
 $(PATCH_LOGS):
@@ -168,28 +168,29 @@ patch-spares: patch-netlist
 # New cells placed with every start cell locked
 patch-place: patch-spares
 	@$(STAMP) $(PATCH)/4_place.stamp \
-		--inputs $(PATCH)/3_spares.odb eco/flow/place.tcl $(PATCH_FLOW) \
+		--inputs $(PATCH)/3_spares.odb $(BUILD)/6_eco.odb eco/flow/place.tcl $(PATCH_FLOW) \
 		--outputs $(PATCH)/4_place.odb --log $(PATCH_LOGS)/4_place.log -- \
 		$(OPENROAD) eco/flow/place.tcl
 
 # Changed nets rerouted and repaired
 patch-route: patch-place
 	@$(STAMP) $(PATCH)/5_route.stamp \
-		--inputs $(PATCH)/4_place.odb $(PATCH)/changed_nets.txt eco/flow/route.tcl $(PATCH_FLOW) \
+		--inputs $(PATCH)/4_place.odb $(PATCH)/changed_nets.txt $(BUILD)/6_eco.odb eco/flow/route.tcl flow/eco.tcl $(PATCH_FLOW) \
 		--outputs $(PATCH)/5_route.odb --log $(PATCH_LOGS)/5_route.log -- \
 		$(OPENROAD) eco/flow/route.tcl
 
 # Fill, extraction and GDS
 patch-finish: patch-route
 	@$(STAMP) $(PATCH)/7_final.stamp \
-		--inputs $(PATCH)/5_route.odb eco/flow/finish.tcl eco/flow/gds.py $(PATCH_FLOW) \
+		--inputs $(PATCH)/5_route.odb $(BUILD)/6_eco.odb eco/flow/finish.tcl flow/eco.tcl eco/flow/gds.py $(PATCH_FLOW) \
 		--outputs $(PATCH)/7_final.odb $(PATCH)/7_final.gds --log $(PATCH_LOGS)/7_final.log -- \
 		sh -c '$(OPENROAD) eco/flow/finish.tcl && klayout -b -r eco/flow/gds.py'
 
 # Picture of the ECO layout with the spares and the changed cells marked
 patch-picture: patch-finish
 	$(OPENROAD) eco/flow/picture.tcl
-	python3 eco/flow/picture.py
+	python3 eco/flow/picture.py $(PATCH)/reports/7_final_cells.tsv $(PATCH)/reports/7_final_marks.tsv \
+		$(PATCH)/reports/7_final_patch.png 1600
 
 # The ECO's views, by the release's view scripts in a root of their own
 patch-views: patch-finish
@@ -220,7 +221,7 @@ check-floorplan: place
 	CHECK_ODB=$(BUILD)/4_place.odb CHECK_CELLS=1 $(OPENROAD) scripts/check_floorplan.tcl
 
 # Each check must fail on its own bad input
-check-demo: views
+check-demo: views patch-finish
 	sh scripts/check_demo.sh
 	bash tests/checks/scan_shift_bad.sh
 	bash tests/checks/four_state_bad.sh

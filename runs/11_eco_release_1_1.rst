@@ -53,8 +53,9 @@ The routing stage reroutes only the nets whose pins changed, and repairs
 only cells and nets that the change touched. The first route read -129.9 ps
 of setup at SS on extraction, on the new acknowledge cone behind
 ``u_regs.sum_high``'s repair buffers, against +27.5 ps estimated before it;
-repair by sizing and a second route of 23 nets brought it to +27.4 ps in the
-script's own timing. Detailed routing took 17 minutes a round. An earlier
+repair by sizing and a second route of 23 nets brought it to +7.1 ps on the
+script's own extraction (+27.4 ps was its estimate with the 23 nets open,
+before that route). Detailed routing took 17 minutes a round. An earlier
 version of the routing script left 53 nets open after its second round,
 which sign-off's routing and LVS checks showed: its second global route had
 taken the wires off 101 more nets. In the version used here that global
@@ -114,10 +115,13 @@ multiplexer into the new cone of ``u_regs.cross_rdata[7]``::
     ... patch_172 to patch_175 ...
     u_regs.cross_rdata[7]$_DFFE_PP_/D                    slack 7.1 ps
 
-The routing script read 27.4 ps on the same database, so its timing and
-sign-off's differ on this path by 20 ps, where they agreed for release
-1.0.1. Both goals stand in signoff/pending until the cause is found and the
-path repaired. The sign-off mutants of the patched copy passed once the
+The routing script's own extraction of its second round read the same
++7.1 ps. An earlier version of this record said the script read +27.4 ps on
+this database and that the two timings differed by 20 ps; that figure was
+the script's estimate before the second route, with the rerouted nets open,
+and the two timings agree. The second round ended below the ECO's setup
+margin of 25 ps with no round left to repair it. Both goals stand in
+signoff/pending until a run with a third round is judged. The sign-off mutants of the patched copy passed once the
 two survivors in the bridge's reset refusal had a better test.
 
 The ECO's hand-off views (the ``write-views`` recipe on build/patch, from a

@@ -45,6 +45,12 @@ expect_failure check_floorplan.tcl layers routing_layers $build/4_place.odb
 expect_failure check_floorplan.tcl wire_layer routing_layers $build/4_place.odb
 expect_failure check_floorplan.tcl slvt slvt_share $build/4_place.odb
 
+# Spare flops on the release 1.1 database: the exemption is by name only
+patch=${PATCH_DIR:-build/patch}
+expect_failure check_floorplan.tcl spare_name scan_chains $patch/7_final.odb
+expect_failure check_floorplan.tcl spare_chained scan_chains $patch/7_final.odb
+expect_failure check_floorplan.tcl chain scan_chains $patch/7_final.odb
+
 if [ $status -ne 0 ]; then
     echo "check_demo: some faults were not caught"
     exit 1

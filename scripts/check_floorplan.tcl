@@ -78,7 +78,8 @@ switch $fault {
     }
     chain {
         foreach inst [$block getInsts] {
-            if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} break
+            if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL" &&
+                ![string match spare_* [$inst getName]]} break
         }
         [$inst findITerm SI] disconnect
     }
@@ -92,7 +93,8 @@ switch $fault {
     spare_chained {
         # A chained flop takes a spare name
         foreach inst [$block getInsts] {
-            if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} break
+            if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL" &&
+                ![string match spare_* [$inst getName]]} break
         }
         $inst rename "spare_fault_flop"
     }

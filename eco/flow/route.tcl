@@ -1,11 +1,70 @@
 # Wight-DPD release 1.1 routing and repair
 
-set session_corners {slow fast}
-source flow/common.tcl
 set patch_dir [expr {[info exists ::env(PATCH_DIR)] ? $::env(PATCH_DIR) : "build/patch"}]
 set patch_scratch $patch_dir/flow
 file mkdir $patch_dir/reports $patch_scratch
-set route_round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 1}]
+set route_round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 0}]
+
+# Run each round in a session of its own
+# A round routes the change or the repair before it, and repairs what it
+# left. Within one session the global router's routes went stale with the
+# repair, and its next incremental route took the wires off 101 nets whose
+# pins had not changed. A fresh session reads the routes from the guides and
+# took off none. Sessions kept open for their rounds ran out of memory by
+# the third, so this session only starts them one after the other.
+if {$route_round == 0} {
+    source flow/settings.tcl
+    set rounds {}
+    set timing_rows {}
+    for {set round 1} {1} {incr round} {
+        file delete $patch_scratch/5_route_result_$round.txt
+        exec env ECO_ROUTE_ROUND=$round openroad -exit -no_init -threads $threads eco/flow/route.tcl >@ stdout 2>@ stderr
+        set handle [open $patch_scratch/5_route_result_$round.txt]
+        lassign [read $handle] entry rows missed failed next
+        close $handle
+        lappend rounds $entry
+        lappend timing_rows {*}$rows
+        if {!$next} break
+    }
+
+    # Report
+    set lines {}
+    foreach entry $rounds {
+        lassign $entry round result repaired
+        lappend lines "Round $round: [llength [dict get $result changed]] nets rerouted, [llength [dict get $result neighbours]] neighbours ([llength [dict get $result mended]] changed by the router), [dict get $result untouched] untouched ([llength [dict get $result altered]] altered by the router), [llength $repaired] cells changed by the repair after it"
+    }
+    lappend lines ""
+    lappend lines [format "%-34s %9s %9s %9s %9s %9s" "worst slack (ps)" "setup SS" "hold SS" "setup FF" "hold FF" "TNS"]
+    foreach row $timing_rows {
+        lappend lines [format "%-34s %9s %9s %9s %9s %9s" {*}$row]
+    }
+    lappend lines ""
+    foreach entry $rounds {
+        lassign $entry round result repaired
+        foreach net [dict get $result altered] { lappend lines "round $round untouched net altered by the router: $net" }
+        foreach net [dict get $result mended] { lappend lines "round $round neighbour changed by the router: $net" }
+        foreach net [dict get $result lost] { lappend lines "round $round net lost its wire in the global route: $net" }
+        foreach cell $repaired { lappend lines "round $round cell changed by the repair: $cell" }
+    }
+    set handle [open $patch_dir/reports/5_route.txt w]
+    foreach line $lines {
+        puts $handle $line
+    }
+    close $handle
+    foreach line [lrange $lines 0 [expr {[llength $rounds] + [llength $timing_rows] + 2}]] {
+        puts "route: $line"
+    }
+    if {$failed} {
+        error "route: the last round misses a limit or fails timing"
+    } elseif {$missed} {
+        puts "route: the last round meets every limit, with less than the ECO margins"
+    }
+    exit
+}
+
+# Read the round's database
+set session_corners {slow fast}
+source flow/common.tcl
 load_checkpoint [expr {$route_round > 1 ? "$patch_scratch/5_route_repaired.odb" : "$patch_dir/4_place.odb"}]
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -366,9 +425,10 @@ report_corners "round $route_round, extracted"
 set violators [report_limits 5_route_limits_$route_round]
 set setup_slack [worst_slack max slow]
 set hold_slack [expr {min([worst_slack min slow], [worst_slack min fast])}]
-set rounds [list [list $route_round $result {}]]
+set repaired {}
+set next 0
 
-# Repair where a limit or margin is missed, and route the repair
+# Repair where a limit or margin is missed
 # The repair works on the extracted parasitics and estimates the nets that
 # it changes from placement. With global routes as the source, repair_design
 # stopped on a changed net whose route the incremental global route had
@@ -424,6 +484,11 @@ if {$missed && $route_round < $last_round} {
         puts [format "route: repairing setup, worst slack %.1f ps against a margin of %s" $setup_slack $eco_setup_margin]
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
     }
+
+    # Read hold again after the setup repair
+    # Sizing for setup can speed up a hold path, as an upsized register does
+    # the scan link that it heads.
+    set hold_slack [expr {min([worst_slack min slow], [worst_slack min fast])}]
     if {$hold_slack < $eco_hold_margin} {
         puts [format "route: repairing hold, worst slack %.1f ps against a margin of %s" $hold_slack $eco_hold_margin]
         repair_timing -hold -hold_margin $eco_hold_margin
@@ -463,14 +528,9 @@ if {$missed && $route_round < $last_round} {
         if {![dict exists $pins_repair $name] || [pins_moved [dict get $pins_repair $name] $terms]} { lappend changed $name }
     }
     puts "route: round $route_round repair changed [llength $repaired] cells, [llength $reshaped] of them in place or shape, and [llength $changed] nets"
-    lset rounds 0 2 $repaired
 
-    # Route the repair in a session of its own
-    # In the session that routed the change, the global router's routes went
-    # stale with the repair, and its incremental route then took the wires
-    # off 101 nets whose pins had not changed. A fresh session reads the
-    # routes from the guides, as the first round did, and took off none.
-    # Every wire that the repair left is written back in the order that the
+    # Hand the repair to the next round
+    # Every wire that the repair left is written back in the order that this
     # round left it, since extraction reordered it.
     if {[llength $changed]} {
         set changed_set {}
@@ -480,59 +540,16 @@ if {$missed && $route_round < $last_round} {
             if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $changed_set $name]} continue
             rewrite_wire $net $steps ROUTED
         }
-        set next_round [expr {$route_round + 1}]
         write_db $patch_scratch/5_route_repaired.odb
-        set handle [open $patch_scratch/5_route_round_$next_round.txt w]
+        set handle [open $patch_scratch/5_route_round_[expr {$route_round + 1}].txt w]
         puts $handle $changed
         puts $handle $reshaped
         close $handle
-        file delete $patch_scratch/5_route_result_$next_round.txt
-        exec env ECO_ROUTE_ROUND=$next_round openroad -exit -no_init -threads $threads eco/flow/route.tcl >@ stdout 2>@ stderr
-        set handle [open $patch_scratch/5_route_result_$next_round.txt]
-        lassign [read $handle] later_rounds later_rows missed failed
-        close $handle
-        lappend rounds {*}$later_rounds
-        lappend timing_rows {*}$later_rows
+        set next 1
     }
 }
 
-# Hand the rounds to the session before
-if {$route_round > 1} {
-    set handle [open $patch_scratch/5_route_result_$route_round.txt w]
-    puts $handle [list $rounds $timing_rows $missed $failed]
-    close $handle
-    exit
-}
-
-# Report
-set lines {}
-foreach entry $rounds {
-    lassign $entry round result repaired
-    lappend lines "Round $round: [llength [dict get $result changed]] nets rerouted, [llength [dict get $result neighbours]] neighbours ([llength [dict get $result mended]] changed by the router), [dict get $result untouched] untouched ([llength [dict get $result altered]] altered by the router), [llength $repaired] cells changed by the repair after it"
-}
-lappend lines ""
-lappend lines [format "%-34s %9s %9s %9s %9s %9s" "worst slack (ps)" "setup SS" "hold SS" "setup FF" "hold FF" "TNS"]
-foreach row $timing_rows {
-    lappend lines [format "%-34s %9s %9s %9s %9s %9s" {*}$row]
-}
-lappend lines ""
-foreach entry $rounds {
-    lassign $entry round result repaired
-    foreach net [dict get $result altered] { lappend lines "round $round untouched net altered by the router: $net" }
-    foreach net [dict get $result mended] { lappend lines "round $round neighbour changed by the router: $net" }
-    foreach net [dict get $result lost] { lappend lines "round $round net lost its wire in the global route: $net" }
-    foreach cell $repaired { lappend lines "round $round cell changed by the repair: $cell" }
-}
-set handle [open $patch_dir/reports/5_route.txt w]
-foreach line $lines {
-    puts $handle $line
-}
+# Hand the round's figures to the session that started it
+set handle [open $patch_scratch/5_route_result_$route_round.txt w]
+puts $handle [list [list $route_round $result $repaired] $timing_rows $missed $failed $next]
 close $handle
-foreach line [lrange $lines 0 [expr {[llength $rounds] + [llength $timing_rows] + 2}]] {
-    puts "route: $line"
-}
-if {$failed} {
-    error "route: the last round misses a limit or fails timing"
-} elseif {$missed} {
-    puts "route: the last round meets every limit, with less than the ECO margins"
-}

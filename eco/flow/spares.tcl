@@ -453,7 +453,7 @@ set after [expr {100 * $total_area / $core_area}]
 set counts {}
 foreach inst $spare_insts { dict incr counts [[$inst getMaster] getName] }
 
-set handle [open $patch_dir/reports/3_spares.txt w]
+# Write the report
 set lines {}
 lappend lines [format "Spare cells: %d in %d groups, %.2f um2" [llength $spare_insts] [llength $groups] [expr {$spare_area / $dbu / $dbu}]]
 lappend lines [format "Utilization: %.2f%% without spares, %.2f%% with them (cells, taps and macros over the core)" $before $after]
@@ -485,6 +485,7 @@ foreach group $groups {
 lappend lines ""
 lappend lines "Spare masters"
 dict for {master count} $counts { lappend lines [format "%-24s %d" $master $count] }
+set handle [open $patch_dir/reports/3_spares.txt w]
 foreach line $lines {
     puts $handle $line
     puts "spares: $line"

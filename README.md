@@ -202,18 +202,20 @@ Open:
   * No clean clone has run `make signoff` with the ECO, which builds release
     1.0.1's database and views, then the ECO's, and judges both.
   * The ECO's setup at SS is 7.1 ps against its goal of 22.5 ps, and 276.9
-    against 278.4 ps at TT (signoff/pending). The ECO's routing script read
-    27.4 ps on the same path, from `u_regs.sum_high` through its repair
-    buffers into the new cone of `u_regs.cross_rdata[7]`; the difference is
-    not yet explained (runs/11_eco_release_1_1.rst).
+    against 278.4 ps at TT (signoff/pending), on the path from
+    `u_regs.sum_high` through its repair buffers into the new cone of
+    `u_regs.cross_rdata[7]`. The routing script's extraction read the same
+    7.1 ps; its second and last round left the path below the ECO's margin
+    (runs/11_eco_release_1_1.rst).
   * The ECO's views (`make patch-views`) were built from run 11's database
     in the working build: every view read back, and the model comparison
     passed at 5,208 checks (exactly -3.00 ps at the constraints' drivers).
     Their read-back first failed because scripts/check_views.tcl took the
     release's database, which the Makefile now passes to it. They have not
     yet been built in a release run.
-  * eco/flow/route.tcl was revised after run 11 and its output is not yet
-    judged.
+  * eco/flow/route.tcl now runs up to three repair and route rounds, each
+    in an OpenROAD session of its own; its output is not yet judged by
+    sign-off.
 * The solver's modules each carry their own copy of the prefix-adder
   function.
 * The fakeram timing views are typical only; sign-off applies its derate to
