@@ -224,11 +224,12 @@ figure = "cells_moved"
 max = 0
 
 # Counts that the patch and the spares need: 201 cone gates, 544 spare and
-# tie cells and 10 repair buffers added, the 174 old cone gates removed, and
-# the nets whose pins changed, with their neighbours, rerouted
+# tie cells and 11 repair cells added, the 174 old cone gates removed, and
+# the nets whose pins changed, with their neighbours, rerouted (592 nets with
+# wires, and the 174 nets of the removed gates)
 [[goal]]
 figure = "cells_added"
-max = 755
+max = 756
 
 [[goal]]
 figure = "cells_removed"
@@ -236,4 +237,4 @@ max = 174
 
 [[goal]]
 figure = "nets_rerouted"
-max = 759
+max = 766
