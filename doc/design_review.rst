@@ -218,7 +218,8 @@ did not match the RTL.
      - New flip-flops are swapped for their scan twins and stitched into the
        shortest chain. The check exempts spare flip-flops by name, with the
        reason, and fails on any other flip-flop outside a chain.
-     - Floorplan check and scan shift simulation on the ECO database
+     - Floorplan check and scan shift simulation on the ECO database (run
+       12), and the floorplan check's spare faults in scripts/check_demo.sh
    * - R3-4
      - A frozen-layout exception for an added flip-flop matches nothing
        unless the clock tree is among the kept items.
@@ -226,13 +227,14 @@ did not match the RTL.
      - The ECO configuration keeps the clock tree, and lists under its
        exceptions only what the change removes and the flip-flops it adds to
        the tree.
-     - Sign-off ``frozen`` check of the ECO configuration
+     - Sign-off ``frozen`` check of the ECO configuration (run 12)
    * - R3-5
      - Pointing ``make views`` at the ECO would lose release 1.0.1's views.
      - likely miss
      - ``make views`` keeps building release 1.0.1's views, and
        ``make patch-views`` writes the ECO's into a folder of its own.
      - The release run's comparison of both databases and both view sets
+       (run 12: release 1.0.1's files and views equal run 10's)
    * - R3-6
      - The interface said that an access in progress when ``presetn`` falls
        gets no completion. The bridge is reset through its synchronizer and

@@ -11,7 +11,12 @@ Hand-off views
 --------------
 
 ``make views`` builds the final database if it is out of date and writes the
-views to build/views under the block's name.
+views to build/views under the block's name. These are release 1.0.1's
+views. Release 1.1's views, of the ECO's database, come from ``make
+patch-views`` into build/patch/views, with the same files and names, the
+same read-back and the same comparison of the models with flat timing. Take
+one set or the other: release 1.1's netlist carries the spare cells and the
+changed APB handshake, and its LEF the same outline and pins.
 
 .. list-table::
    :header-rows: 1

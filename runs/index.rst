@@ -109,11 +109,20 @@ the figures of the last full sign-off run, written by ``signoff run --record``.
      - 0
      - 6,468 (final, no fill or taps)
    * - 11 release 1.1 functional ECO and spare cells, on run 10's routed database (working build)
-     - this commit
+     - b952e04
      - GDS and ECO sign-off (OPEN: two setup goals), views built once
      - +7.1
      - 0
      - +10.8
+     - 0
+     - 0
+     - 6,534 (final, spares included)
+   * - 12 release 1.1: release 1.0.1 rebuilt unchanged, then the ECO, both signed off
+     - 0d55236, 0c03adc
+     - GDS, both view sets and full sign-off of both databases (PASS, working and release bars)
+     - +25.1
+     - 0
+     - +10.7
      - 0
      - 0
      - 6,534 (final, spares included)

@@ -18,16 +18,16 @@ wight_dpd,wire_length_um,242307
 wight_dpd-patch,bench_adapt_cycles,22483
 wight_dpd-patch,bench_forward_latency,11
 wight_dpd-patch,bench_samples_per_cycle,2
-wight_dpd-patch,cell_area_um2,6533.87
+wight_dpd-patch,cell_area_um2,6534.07
 wight_dpd-patch,core_area_um2,18785.6
 wight_dpd-patch,die_area_um2,19418.3
 wight_dpd-patch,excepted_endpoints,328
 wight_dpd-patch,exceptions,10
-wight_dpd-patch,hold_slack_ns,0.010772
+wight_dpd-patch,hold_slack_ns,0.010744
 wight_dpd-patch,max_delays_ns,15.8889
 wight_dpd-patch,period_ns,0.8889
-wight_dpd-patch,power_mw,56.5775
-wight_dpd-patch,setup_slack_ns,0.007063
+wight_dpd-patch,power_mw,56.5774
+wight_dpd-patch,setup_slack_ns,0.025105
 wight_dpd-patch,synth_cells,39986
 wight_dpd-patch,timed_endpoints,22038
-wight_dpd-patch,wire_length_um,244114
+wight_dpd-patch,wire_length_um,244121

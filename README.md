@@ -17,36 +17,41 @@ flow/picture.py (`make picture-final`): each unit in its own colour as the
 legend names it, the six SRAMs in grey along the north edge, fill dark, and
 the pins in red on the south and west edges.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 removes the one exception to "a refused access has no effect":
-an APB access now ends with `apb_pslverr` exactly when it was refused, and
-an accepted write has taken effect to its commit point, whatever reset meets
-it (interface document, section Access completion and commit points). The
-change is a functional ECO on release 1.0.1's routed database, which stays
-as it is: the RTL and bench changes are patches in eco/ that make applies to
-a copy, and the ECO is built by its own stages (`make patch-*`, in
-build/patch) with its own sign-off configuration, signoff/wight_dpd_patch.toml,
-which includes the same locked limits and a frozen-layout table. The same
-all-layer change adds 30 groups of spare cells for later metal-only fixes
-(specification, section Spare cells).
+Release 1.1 is commit 0c03adc, signed off in run 12
+(runs/12_release_1_1.rst). It removes the one exception to "a refused
+access has no effect": an APB access now ends with `apb_pslverr` exactly
+when it was refused, and an accepted write has taken effect to its commit
+point, whatever reset meets it (interface document, section Access
+completion and commit points). The change is a functional ECO on release
+1.0.1's routed database, which stays as it is: the RTL and bench changes are
+patches in eco/ that make applies to a copy, and the ECO is built by its own
+stages (`make patch-*`, in build/patch) with its own sign-off
+configuration, signoff/wight_dpd_patch.toml, which includes the same locked
+limits and a frozen-layout table. The same all-layer change adds 30 groups
+of spare cells for later metal-only fixes (specification, section Spare
+cells).
 
-The figures below come from run 11 (runs/11_eco_release_1_1.rst), built in
-the working build folder and judged by `signoff run
-signoff/wight_dpd_patch.toml --record`. Every ECO script of this commit made
-it except eco/flow/route.tcl, which was revised once more after run 11 and
-whose output has not been judged. Its verdict is **SIGNOFF OPEN**:
-every check passed, the frozen layout among them, and two of the ECO's own
-goals stand in signoff/pending (setup at SS and TT). The release run from a
-clean clone has not been made, so release 1.1 is not signed off.
+Run 12 ran from a fresh clone with an empty build folder at 8 threads:
+`make -j2 views patch-finish NUM_THREADS=8` at commit 0d55236, then, after a
+fast-forward to 0c03adc (the ECO's count goals and an emptied pending list,
+nothing that a stage reads), `make -j2 signoff NUM_THREADS=8
+SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`, which found every stage up to date,
+and `make picture-final patch-picture`. Both configurations gave **SIGNOFF
+PASS** in the working and the release bars (release 1.0.1: 28 and 29
+checks passed; the ECO: 29 and 30, `frozen` and its goals among them), every
+own check passed on both databases, and the pending list is empty. Release
+1.0.1's database files and views came out equal to run 10's (SHA-256, and
+the GDS by layout digest), and `make views` still builds them.
 
-| ECO figure | Release 1.0.1 (run 10) | ECO (run 11) |
+| ECO figure (run 12) | Release 1.0.1 | ECO |
 |---|---|---|
-| Cells added, removed, resized, moved | | 755 (201 cone gates, 544 spare and tie cells, 10 repair buffers), 174, 9, 0 |
-| Nets rerouted | | 759, every other net's wiring unchanged (sign-off `frozen`) |
+| Cells added, removed, resized, moved | | 756 (201 cone gates, 544 spare and tie cells, 11 repair cells), 174, 8, 0 |
+| Nets rerouted | | 766 by sign-off's count (592 with wires and the 174 nets of the removed gates); the other 43,607 signal nets keep their wiring |
 | Spare cells | | 483 and 61 tie cells, 62.4 um2; utilization 53.56% without, 53.90% with |
-| Setup WNS func SS / TT / FF | +27.5 / +283.4 / +335.0 ps | +7.1 / +276.9 / +335.2 ps (goal: at most 5 ps below) |
-| Hold WNS FF / SS | +10.3 / +18.1 ps | +10.8 / +18.9 ps |
+| Setup WNS func SS / TT / FF | +27.5 / +283.4 / +335.0 ps | +25.1 / +283.8 / +335.3 ps (goal: at most 5 ps below) |
+| Hold WNS FF / TT / SS | +10.3 / +13.6 / +18.1 ps | +10.7 / +14.2 / +18.9 ps |
 | Power (workload, TT) | 56.59 mW | 56.58 mW (goal: within 1%) |
 | Static IR drop VSS | 1.29% | 1.29% |
 
@@ -60,9 +65,9 @@ changed lines, and the bench catches all of them.
 
 ![Release 1.1 ECO layout](doc/images/eco_1_1.png)
 
-The ECO layout (eco/flow/picture.py): the units dimmed, the spare cells in
-cyan and the new and resized cells in white, most of them in the register
-file and the bridge on the west side.
+The ECO layout of run 12 (`make patch-picture`, eco/flow/picture.py): each
+unit in its colour, the spare cells in cyan and the new and resized cells in
+white, most of them in the register file and the bridge on the west side.
 
 ## Release 1.0.1
 
@@ -76,8 +81,8 @@ die-area goal among them, and the release bars (`signoff run
 signoff/wight_dpd.toml --release`) gave **SIGNOFF PASS** with 29, the
 `record` check matching all 18 figures in runs/signoff.csv. Every own check
 passed, `make views` read back every view and passed the comparison of the
-models with flat timing, and the pending list is empty. Later commits change
-documents only.
+models with flat timing, and the pending list is empty. Later commits leave
+its RTL, flow and database as they are; release 1.1 adds its change on top.
 
 It changes the hand-off views only. The final netlist, DEF and database are
 byte for byte those of release 1.0 (run 09), and the GDS has the same cells,
@@ -107,9 +112,12 @@ release bars.
 
 ## Targets and results
 
-Figures come from the release run of 1.0.1 (runs/10_release_1_0_1.rst),
-recorded in runs/signoff.csv. The layout is release 1.0's, so they equal run
-09's.
+Figures are release 1.0.1's database, from its release run
+(runs/10_release_1_0_1.rst) and again from run 12, which rebuilt the same
+files and recorded the same figures in runs/signoff.csv. The layout is
+release 1.0's, so they equal run 09's. The release 1.1 ECO's figures are in
+the section Release 1.1 above, and in runs/signoff.csv under
+wight_dpd-patch.
 
 | Target | Limit | Release run | Source |
 |---|---|---|---|
@@ -163,9 +171,9 @@ Closed:
   document, the RTL and bench patches in eco/, the `reset_sweep` test that
   fails on release 1.0.1's RTL and passes on the patched one, the handshake
   mutants (16 of 16 caught) and the design review rows R3-1 to R3-8.
-* The functional ECO and the spare cells on release 1.0.1's routed database,
-  with every check of the ECO's sign-off configuration passed, the frozen
-  layout among them (run 11), and the own checks on the ECO database.
+* Release 1.1: the functional ECO and the spare cells on release 1.0.1's
+  routed database, signed off with release 1.0.1 beside it from a fresh
+  clone (run 12), with the own checks and the ECO's views.
 
 Open:
 
@@ -198,24 +206,11 @@ Open:
 * The solver synthesizes to about 6,900 cells against its estimate of 4,000.
 * Release 1.0.1 itself keeps the defect that an APB write whose acknowledge
   meets a core reset can take effect and still end with `apb_pslverr`.
-  Release 1.1 removes it, and is not signed off yet:
-  * No clean clone has run `make signoff` with the ECO, which builds release
-    1.0.1's database and views, then the ECO's, and judges both.
-  * The ECO's setup at SS is 7.1 ps against its goal of 22.5 ps, and 276.9
-    against 278.4 ps at TT (signoff/pending), on the path from
-    `u_regs.sum_high` through its repair buffers into the new cone of
-    `u_regs.cross_rdata[7]`. The routing script's extraction read the same
-    7.1 ps; its second and last round left the path below the ECO's margin
-    (runs/11_eco_release_1_1.rst).
-  * The ECO's views (`make patch-views`) were built from run 11's database
-    in the working build: every view read back, and the model comparison
-    passed at 5,208 checks (exactly -3.00 ps at the constraints' drivers).
-    Their read-back first failed because scripts/check_views.tcl took the
-    release's database, which the Makefile now passes to it. They have not
-    yet been built in a release run.
-  * eco/flow/route.tcl now runs up to three repair and route rounds, each
-    in an OpenROAD session of its own; its output is not yet judged by
-    sign-off.
+  Release 1.1 removes it.
+* Release 1.1's count goals (cells added and nets rerouted) were set from
+  run 12's own ECO, so they record what the change needed rather than a
+  bound set beforehand, and run 12 advanced its clone by that one commit
+  between building the databases and signing them off.
 * The solver's modules each carry their own copy of the prefix-adder
   function.
 * The fakeram timing views are typical only; sign-off applies its derate to
