@@ -251,6 +251,35 @@ build/patch/reports/7_final_changes.txt, first lines::
     Signal nets with the same pins: 43684, wiring unchanged: 43607, wiring changed: 77
     Nets rerouted: 592
 
+The ECO is not repeatable run to run
+------------------------------------
+
+A second run from a fresh clone of the record commit (dcc6fb2), with the
+single command ``make -j2 signoff NUM_THREADS=8 SIGNOFF_JOBS=10
+SIGNOFF_ARGS=--record``, rebuilt release 1.0.1's files with the same
+SHA-256 as above, and the ECO's text files (1_synth.v, 2_netlist.v,
+cones.tcl, changed_nets.txt, scan_chains.txt) byte for byte. Its
+2_netlist.odb differed in 525 bytes from run 12's, although every instance
+and net had the same name, id, master, place and pins. From the spare stage
+on, the ids differed: 163 instances of 3_spares.odb carry another spare
+cell's id. The routing then took another course: round 1 read -126.0 ps at
+SS and repaired 26 cells, where run 12 read -125.4 ps and repaired 20.
+
+The cause is in eco/flow/netlist.tcl, which sorts lists of OpenROAD object
+handles (``lsort -unique``) before it destroys the swept gates and their
+nets. A handle's text holds the object's address, which changes from run to
+run, so the gates are destroyed in another order, the database's free ids
+are handed out in another order to the cells made later (the spares and the
+repair cells). That this order is what changes the routing is inferred from
+the databases above, not shown by a run with the order fixed. Sorting by
+name would fix the order; that change alters the ECO's
+database and has not been made or run.
+
+The second run's routing ended after three rounds at +27.2 ps of setup at
+SS and +9.9 ps of hold at FF on the routing script's extraction (run 12:
++25.1 and +10.7). Its sign-off had not ended when this record was
+written, so no verdict of it is claimed here.
+
 Not done in this run
 --------------------
 

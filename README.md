@@ -207,6 +207,12 @@ Open:
 * Release 1.0.1 itself keeps the defect that an APB write whose acknowledge
   meets a core reset can take effect and still end with `apb_pslverr`.
   Release 1.1 removes it.
+* The ECO is not repeatable run to run: eco/flow/netlist.tcl sorts OpenROAD
+  object handles, whose text holds their addresses, before destroying the
+  swept gates, so the ids of the cells made later, and then the routing,
+  differ between runs. A second clean run of the record commit gave another
+  ECO database (runs/12_release_1_1.rst, section The ECO is not repeatable
+  run to run). Sorting by name would fix it; that change has not been made.
 * Release 1.1's count goals (cells added and nets rerouted) were set from
   run 12's own ECO, so they record what the change needed rather than a
   bound set beforehand, and run 12 advanced its clone by that one commit
