@@ -277,8 +277,14 @@ database and has not been made or run.
 
 The second run's routing ended after three rounds at +27.2 ps of setup at
 SS and +9.9 ps of hold at FF on the routing script's extraction (run 12:
-+25.1 and +10.7). Its sign-off had not ended when this record was
-written, so no verdict of it is claimed here.
++25.1 and +10.7). In its sign-off with the working bars both
+configurations gave **SIGNOFF PASS** (release 1.0.1: 28 passed; the ECO: 29
+passed, ``frozen`` and ``goals`` among them), with 755 cells added, 174
+removed, 11 resized, none moved, 765 nets rerouted, setup at SS +27.2 ps,
+hold at FF +9.9 ps and 56.58 mW, and every own check and handshake mutant
+passed. Its runs with the release bars had not ended when this record was
+written, so no verdict of them is claimed here, and its figures are not
+the ones in runs/signoff.csv, which are run 12's.
 
 Not done in this run
 --------------------
