@@ -282,9 +282,11 @@ configurations gave **SIGNOFF PASS** (release 1.0.1: 28 passed; the ECO: 29
 passed, ``frozen`` and ``goals`` among them), with 755 cells added, 174
 removed, 11 resized, none moved, 765 nets rerouted, setup at SS +27.2 ps,
 hold at FF +9.9 ps and 56.58 mW, and every own check and handshake mutant
-passed. Its runs with the release bars had not ended when this record was
-written, so no verdict of them is claimed here, and its figures are not
-the ones in runs/signoff.csv, which are run 12's.
+passed. With the release bars both gave **SIGNOFF PASS** too (29 and 30
+passed), each ``record`` check against the figures that its own working run
+had just written. Those figures are not the ones committed in
+runs/signoff.csv, which are run 12's; release 1.0.1's are the same in both
+runs, the ECO's differ as given above.
 
 Not done in this run
 --------------------

@@ -211,8 +211,9 @@ Open:
   object handles, whose text holds their addresses, before destroying the
   swept gates, so the ids of the cells made later, and then the routing,
   differ between runs. A second clean run of the record commit gave another
-  ECO database (runs/12_release_1_1.rst, section The ECO is not repeatable
-  run to run). Sorting by name would fix it; that change has not been made.
+  ECO database, which also passed sign-off in both bars within the same
+  goals (setup at SS +27.2 ps, 755 cells added, 765 nets rerouted;
+  runs/12_release_1_1.rst, section The ECO is not repeatable run to run). Sorting by name would fix it; that change has not been made.
 * Release 1.1's count goals (cells added and nets rerouted) were set from
   run 12's own ECO, so they record what the change needed rather than a
   bound set beforehand, and run 12 advanced its clone by that one commit
