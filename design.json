@@ -72,7 +72,8 @@
       "+test=batch",
       "+test=errors",
       "+test=apb",
-      "+test=resets"
+      "+test=resets",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

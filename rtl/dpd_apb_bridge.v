@@ -108,17 +108,14 @@ module dpd_apb_bridge (
                         state <= STATE_REQUEST;
                     end
                 end
+                // Once the request is raised, only the core's answer ends
+                // the access: the core answers every request, with an error
+                // if a core reset cut it before its commit point.
                 STATE_REQUEST: begin
                     if (ack_sync) begin
                         request <= 1'b0;
                         prdata <= cross_rdata;
                         pslverr <= cross_error;
-                        pready <= 1'b1;
-                        state <= STATE_DONE;
-                    end else if (!ready_sync) begin
-                        request <= 1'b0;
-                        prdata <= 32'd0;
-                        pslverr <= 1'b1;
                         pready <= 1'b1;
                         state <= STATE_DONE;
                     end

@@ -140,6 +140,7 @@ module wight_dpd #(
     wire [63:0] c2_rdata;
     wire [63:0] c3_rdata;
     wire [63:0] sum_rdata;
+    wire        clear_write;
     reg         sum_ce;
     reg         sum_we;
     reg  [6:0]  sum_addr;
@@ -352,7 +353,8 @@ module wight_dpd #(
         .sum_we              (regs_sum_we),
         .sum_addr            (regs_sum_addr),
         .sum_wdata           (regs_sum_wdata),
-        .sum_rdata           (sum_rdata)
+        .sum_rdata           (sum_rdata),
+        .clear_write         (clear_write)
     );
 
     dpd_apb_bridge u_bridge (
@@ -416,6 +418,9 @@ module wight_dpd #(
         .wdata (capture_obs_wdata),
         .rdata (c3_rdata)
     );
+
+    // Mark the correlator's running-sum writes, the commit point of CLEAR_SUMS
+    assign clear_write = (sum_owner == 2'd1) && corr_sum_ce && corr_sum_we;
 
     // Share running-sum memory
     always @(*) begin

@@ -8,7 +8,7 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 build=build/bench/verilator
 start_args=""
 period_ns=0.8889
-all_tests="workload forward align adapt batch errors apb resets"
+all_tests="workload forward align adapt batch errors apb resets reset_sweep"
 
 # Use the RTL unless BENCH_RTL names other design files, and pass BENCH_PLUSARGS to every run
 rtl=${BENCH_RTL:-$(ls rtl/*.v rtl/*.sv 2>/dev/null || true)}
