@@ -59,8 +59,10 @@ module dpd_capture (
     // Find the frame boundary
     // The boundary is detected one cycle early, in frame cycle 1023, so that
     // capture cycle 0 already sees cycle_q at zero. A start in frame cycle
-    // 1023 therefore captures from the very next cycle.
-    wire accept = start & ~busy_q;
+    // 1023 therefore captures from the very next cycle. A start is taken in
+    // the tail cycle after done too, since the sequencer raises its next
+    // start there when a START has waited for this capture.
+    wire accept = start & (~busy_q | tail_q);
     wire boundary_next = (armed_q | accept) & (frame_count == 10'd1023);
 
     always @(posedge gclk) begin

@@ -109,7 +109,7 @@ module dpd_sequencer #(
         next_state = state;
         case (state)
             STATE_IDLE: begin
-                if (cmd_start && capture_active) begin
+                if (cmd_start && capture_active && !capture_done) begin
                     next_state = STATE_DRAIN;
                 end else if (cmd_start) begin
                     next_state = STATE_CAPTURE;
@@ -199,7 +199,10 @@ module dpd_sequencer #(
 
     // Track the capture unit
     // An aborted capture runs on to its done, so a new START waits in
-    // STATE_DRAIN for it before starting the next capture.
+    // STATE_DRAIN for it before starting the next capture. A START in the
+    // cycle of that done goes straight to STATE_CAPTURE, since the done
+    // pulse is over by the next cycle. Either way the new capture_start
+    // falls in the capture unit's tail cycle, where it is taken.
     always @(posedge clk) begin
         if (!rst_n) begin
             capture_active <= 1'b0;
