@@ -2,7 +2,7 @@
 
 set session_corners {slow fast}
 source flow/common.tcl
-load_checkpoint $build_dir/4_place.odb
+load_checkpoint $build_dir/4_spares.odb
 set block [ord::get_db_block]
 # Drives each SRAM's clock pin alone
 set sram_clock_buffer BUFx12_ASAP7_75t_R

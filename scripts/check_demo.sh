@@ -45,21 +45,10 @@ expect_failure check_floorplan.tcl layers routing_layers $build/4_place.odb
 expect_failure check_floorplan.tcl wire_layer routing_layers $build/4_place.odb
 expect_failure check_floorplan.tcl slvt slvt_share $build/4_place.odb
 
-# Spare flops on the release 1.1 database: the exemption is by name only
-patch=${PATCH_DIR:-build/patch}
-expect_failure check_floorplan.tcl spare_name scan_chains $patch/7_final.odb
-expect_failure check_floorplan.tcl spare_chained scan_chains $patch/7_final.odb
-expect_failure check_floorplan.tcl chain scan_chains $patch/7_final.odb
-
-# Used spare flops on the metal ECO's database, judged by its own list
-metal=${METAL_DIR:-build/metal}
-export CHECK_USED_SPARES=$metal/used_spares.txt
-expect_failure check_floorplan.tcl used_unclocked "scan_chains.*has CLK off the clock tree" $metal/7_final.odb
-expect_failure check_floorplan.tcl used_se_off "scan_chains.*spare_[^ ]* has SE off scan_en" $metal/7_final.odb
-expect_failure check_floorplan.tcl used_unchained "scan_chains.*used spare [^ ]* is in no chain" $metal/7_final.odb
-expect_failure check_floorplan.tcl unused_chained "scan_chains.*spare spare_[^ ]* is in chain" $metal/7_final.odb
-expect_failure check_floorplan.tcl used_not_spare "used_spares.* is no spare" $metal/7_final.odb
-unset CHECK_USED_SPARES
+# Spare flops: the exemption is by name only
+expect_failure check_floorplan.tcl spare_name scan_chains $build/4_spares.odb
+expect_failure check_floorplan.tcl spare_chained scan_chains $build/4_spares.odb
+expect_failure check_floorplan.tcl chain scan_chains $build/4_spares.odb
 
 if [ $status -ne 0 ]; then
     echo "check_demo: some faults were not caught"

@@ -23,8 +23,6 @@ run_step() {
 }
 
 run_step function make --no-print-directory ci-function
-run_step patch make --no-print-directory ci-patch
-run_step metal make --no-print-directory ci-metal
 run_step flow make --no-print-directory ci-flow
 run_step early make --no-print-directory ci-early
 run_step reset bash scripts/four_state.sh

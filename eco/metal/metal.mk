@@ -1,5 +1,7 @@
 # Release 1.2: metal-only ECO on the spare cells of release 1.1.1's final
-# database. The patched copy and every stage live in $(METAL).
+# database. The patched copy and every stage live in $(METAL). These targets
+# run at commit 1d69d2f, whose Makefile includes this file and the release
+# 1.1.1 stages. The Makefile no longer includes them.
 
 METAL := build/metal
 METAL_SRC := $(METAL)/src

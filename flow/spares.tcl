@@ -1,15 +1,13 @@
-# Wight-DPD release 1.1 spare cells
+# Wight-DPD spare cells
 
 source flow/settings.tcl
-set patch_dir [expr {[info exists ::env(PATCH_DIR)] ? $::env(PATCH_DIR) : "build/patch"}]
-file mkdir $patch_dir/reports
-read_db $patch_dir/2_netlist.odb
+read_db $build_dir/4_place.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 if {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]]} {
-    error "spares: $patch_dir/2_netlist.odb already holds spare cells"
+    error "spares: $build_dir/4_place.odb already holds spare cells"
 }
 
 # Spare masters by function
@@ -164,7 +162,7 @@ for {set row 0} {$row < $rows} {incr row} {
 puts "spares: [llength $groups] groups"
 
 # Mark the rows' occupied stretches
-# Every instance counts, macros, taps and the netlist stage's new cells too.
+# Every instance counts, macros and taps too.
 set row_list {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -178,87 +176,6 @@ foreach inst [$block getInsts] {
     for {set y [expr {[$box yMin] / $row_height * $row_height}]} {$y < [$box yMax]} {incr y $row_height} {
         dict lappend occupied $y [list [$box xMin] [$box xMax]]
     }
-}
-
-# Bucket the signal wires on M1 to M3 and the vias below M3, with their nets
-# A wire on M1 or a via from M1 inside a spare's outline would short its
-# pins, so such sites are barred. The routed ECO keeps every net with a shape
-# on M1 to M3 within 0.2 um of a new cell open to repair, and the router
-# may then change it, so each such net costs a site as much as a micron of
-# distance. Against the nearest free sites, that took the count of such nets
-# from 5,924 to 2,337 and the farthest spare from 3.6 to 8 um.
-set access_top 3
-set wire_margin 0.2
-set neighbour_cost 1.0
-set bucket [expr {2 * $dbu}]
-set wires {}
-proc add_segment {net level x0 y0 x1 y1} {
-    if {$x0 > $x1} { lassign [list $x1 $x0] x0 x1 }
-    if {$y0 > $y1} { lassign [list $y1 $y0] y0 y1 }
-    for {set x [expr {$x0 / $::bucket}]} {$x <= $x1 / $::bucket} {incr x} {
-        for {set y [expr {$y0 / $::bucket}]} {$y <= $y1 / $::bucket} {incr y} {
-            dict lappend ::wires $x,$y [list $x0 $y0 $x1 $y1 $level $net]
-        }
-    }
-}
-set decoder [odb::dbWireDecoder]
-set shapes 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    $decoder begin [$net getWire]
-    set level 99
-    set previous {}
-    set op [$decoder next]
-    while {$op != $odb::dbWireDecoder_END_DECODE} {
-        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-            set level [[$decoder getLayer] getRoutingLevel]
-            set previous {}
-        } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
-            set previous {}
-        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            lassign [$decoder getPoint] x y
-            if {$level <= $access_top} {
-                add_segment $name $level {*}[expr {$previous eq "" ? [list $x $y] : $previous}] $x $y
-                incr shapes
-            }
-            set previous [list $x $y]
-        } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-            set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-            set bottom [[$via getBottomLayer] getRoutingLevel]
-            set top [[$via getTopLayer] getRoutingLevel]
-            if {$bottom < $access_top && $previous ne ""} {
-                add_segment $name $bottom {*}$previous {*}$previous
-                incr shapes
-            }
-            set level [expr {$level == $bottom ? $top : $bottom}]
-        }
-        set op [$decoder next]
-    }
-}
-puts "spares: $shapes wire segments and vias on M1 to M3 bucketed"
-
-# Judge a site: -1 when a shape on M1 lies inside the outline, else the
-# number of nets with a shape within the wire margin of it, counted up to
-# one past the limit
-proc site_nets {x0 y0 x1 y1 limit} {
-    set margin [expr {round($::wire_margin * $::dbu)}]
-    set wide [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-    set nets {}
-    for {set x [expr {[lindex $wide 0] / $::bucket}]} {$x <= [lindex $wide 2] / $::bucket} {incr x} {
-        for {set y [expr {[lindex $wide 1] / $::bucket}]} {$y <= [lindex $wide 3] / $::bucket} {incr y} {
-            if {![dict exists $::wires $x,$y]} continue
-            foreach segment [dict get $::wires $x,$y] {
-                lassign $segment left bottom right top level net
-                if {$level == 1 && $left <= $x1 && $right >= $x0 && $bottom <= $y1 && $top >= $y0} { return -1 }
-                if {$left <= [lindex $wide 2] && $right >= [lindex $wide 0] && $bottom <= [lindex $wide 3] && $top >= [lindex $wide 1]} {
-                    dict set nets $net 1
-                    if {[dict size $nets] > $limit} { return [dict size $nets] }
-                }
-            }
-        }
-    }
-    return [dict size $nets]
 }
 
 # Free stretches of a row, less the keep-outs
@@ -281,9 +198,8 @@ proc free_stretches {row} {
     return $stretches
 }
 
-# Find the free site of least cost for a cell of the given width
-# The cost is the distance from the point plus the neighbour cost of the
-# nets around the site.
+# Find the nearest free site for a cell of the given width
+# Distance counts along the routing directions.
 proc nearest_site {x y width} {
     set best {}
     set radius [expr {round($::search_radius * $::dbu)}]
@@ -304,23 +220,10 @@ proc nearest_site {x y width} {
             if {$last < $left} continue
             set ideal [expr {$row_x0 + round(double($x - $width / 2 - $row_x0) / $site) * $site}]
             set ideal [expr {min(max($ideal, $left), $left + (($last - $left) / $site) * $site)}]
-            for {set step 0} {1} {incr step} {
-                set tried 0
-                foreach position [lsort -unique [list [expr {$ideal - $step * $site}] [expr {$ideal + $step * $site}]]] {
-                    if {$position < $left || $position > $last} continue
-                    set tried 1
-                    set cost [expr {abs($position + $width / 2 - $x) + $dy}]
-                    if {$cost >= $best_cost || $cost >= $radius} continue
-                    set budget [expr {$best_cost == "inf" ? 1000 : int(($best_cost - $cost) / ($::neighbour_cost * $::dbu))}]
-                    set nets [site_nets $position $row_y0 [expr {$position + $width}] $row_y1 $budget]
-                    if {$nets < 0} continue
-                    set cost [expr {$cost + round($nets * $::neighbour_cost * $::dbu)}]
-                    if {$cost >= $best_cost} continue
-                    set best [list $position $row_y0 $orient $nets]
-                    set best_cost $cost
-                }
-                if {!$tried || $step * $site + $dy >= min($best_cost, $radius)} break
-            }
+            set cost [expr {abs($ideal + $width / 2 - $x) + $dy}]
+            if {$cost >= $best_cost || $cost >= $radius} continue
+            set best [list $ideal $row_y0 $orient]
+            set best_cost $cost
         }
     }
     return $best
@@ -329,7 +232,6 @@ proc nearest_site {x y width} {
 # Create and place each group, widest cells first, the tie cells last
 set spare_insts {}
 set placed_groups {}
-set neighbour_nets 0
 foreach group $groups {
     set name [dict get $group name]
     set members {}
@@ -360,8 +262,7 @@ foreach group $groups {
         if {$site eq ""} {
             error "spares: no free site within $search_radius um of group $name for $inst_name"
         }
-        lassign $site x y orient nets
-        incr neighbour_nets $nets
+        lassign $site x y orient
         set inst [odb::dbInst_create $block $master $inst_name]
         $inst setOrient $orient
         $inst setLocation $x $y
@@ -458,7 +359,6 @@ set lines {}
 lappend lines [format "Spare cells: %d in %d groups, %.2f um2" [llength $spare_insts] [llength $groups] [expr {$spare_area / $dbu / $dbu}]]
 lappend lines [format "Utilization: %.2f%% without spares, %.2f%% with them (cells, taps and macros over the core)" $before $after]
 lappend lines [format "Grid: %d x %d points at %.2f x %.2f um" $columns $rows [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}]]
-lappend lines "Wired nets within $wire_margin um of a spare, summed over the spares: $neighbour_nets"
 lappend lines [format "Reach from a logic cell to the centre of its nearest group: median %.1f um, 99%% %.1f um, worst %.1f um" \
     $median_reach $p99_reach $worst_reach]
 lappend lines ""
@@ -485,7 +385,7 @@ foreach group $groups {
 lappend lines ""
 lappend lines "Spare masters"
 dict for {master count} $counts { lappend lines [format "%-24s %d" $master $count] }
-set handle [open $patch_dir/reports/3_spares.txt w]
+set handle [open $report_dir/4_spares.txt w]
 foreach line $lines {
     puts $handle $line
     puts "spares: $line"
@@ -495,5 +395,5 @@ if {$worst_reach > 1.2 * $reach} {
     error [format "spares: a logic cell lies %.1f um from the nearest group" $worst_reach]
 }
 
-write_db $patch_dir/3_spares.odb
-puts "spares: wrote $patch_dir/3_spares.odb"
+write_db $build_dir/4_spares.odb
+puts "spares: wrote $build_dir/4_spares.odb"

@@ -1,3 +1,4 @@
+# Release 1.1.2
 include = "signoff/wight_dpd.limits.toml"
 design = "design.json"
 patience = 4
