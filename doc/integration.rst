@@ -217,10 +217,11 @@ Clocks
 ------
 
 ``clk`` enters on the south edge and ``pclk`` on the west edge. The two are
-asynchronous. The block's clock trees start at the pins, and you balance your
-tree against their insertion delay. In run 09 (release 1.0, whose layout
-release 1.0.1 keeps) it was as
-follows, as a mean over the block's registers.
+asynchronous. ``pclk`` can run at any frequency up to 200 MHz, and you can
+stop it while no APB access is in progress. The block's clock trees start at
+the pins, and you balance your tree against their insertion delay. In run 09
+(release 1.0, whose layout release 1.0.1 keeps) it was as follows, as a mean
+over the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +307,7 @@ flip-flops each. They can be released in any order.
      - Minimum low time
      - After release
    * - ``rst_n``
-     - 32 ``clk`` cycles, with ``clk`` running
+     - 32 ``clk`` cycles and 4 ``pclk`` cycles, with both clocks running
      - Frame cycle 0 starts one ``clk`` edge after the first edge that
        samples ``rst_n`` high. ``sample_in`` and ``obs_in`` are ignored until
        then, and the pair driven in frame cycle 0 reaches ``dac_out`` in frame
@@ -315,12 +316,15 @@ flip-flops each. They can be released in any order.
        cycles after the core leaves reset.
    * - ``presetn``
      - 4 ``pclk`` cycles, with ``pclk`` running
-     - ``apb_irq`` is low. The first access is held with wait states until
-       the previous handshake has returned to zero, and then completes
+     - ``apb_irq`` is low during the reset, and from the fourth ``pclk``
+       edge that samples ``presetn`` high it shows the core's pending,
+       enabled interrupts again. The first access is held with wait states
+       until the previous handshake has returned to zero, and then completes
        normally.
 
-The 32 cycles include more than two ``pclk`` cycles for the core's reset
-status to reach the APB bridge.
+The 4 ``pclk`` cycles let the core's reset status reach the APB bridge
+while the core is still in reset. With ``pclk`` at 200 MHz, the 32 ``clk``
+cycles are the longer of the two.
 
 At power-on, assert ``presetn`` no later than about two ``pclk`` cycles after
 ``rst_n``. From release 1.1 the core's request synchronizer and acknowledge

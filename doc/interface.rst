@@ -51,7 +51,8 @@ Every output is driven by a register. Lane 0 is the earlier sample of a cycle.
      - in
      - 1
      - 
-     - APB clock, 200 MHz, asynchronous to ``clk``
+     - APB clock, asynchronous to ``clk``, 200 MHz or slower. It may be
+       stopped only while no access is in progress.
    * - ``presetn``
      - in
      - 1
@@ -180,7 +181,7 @@ Resets
      - Minimum low time
      - Effect
    * - ``rst_n`` alone
-     - 32 ``clk`` cycles, with ``clk`` running
+     - 32 ``clk`` cycles and 4 ``pclk`` cycles, with both clocks running
      - Every core register takes its reset value: coefficients back to the
        identity, sequencer idle, flags and interrupts cleared. SRAM contents
        are kept, except that the running-sum row of a correlation pass cut by
@@ -191,10 +192,12 @@ Resets
        until the reset status has crossed to ``pclk``, are refused.
    * - ``presetn`` alone
      - 4 ``pclk`` cycles, with ``pclk`` running
-     - The APB bridge returns to idle and ``apb_irq`` is low. Because the
-       bridge is reset through its synchronizer, it runs on for up to four
-       ``pclk`` edges after ``presetn`` falls, and an access can still
-       complete in that time, by the rules below. Otherwise the access in
+     - The APB bridge returns to idle. Because the bridge is reset through
+       its synchronizer, it runs on for up to four ``pclk`` edges after
+       ``presetn`` falls, and an access can still complete in that time, by
+       the rules below. ``apb_irq`` is low while the bridge is in reset, and
+       from the fourth ``pclk`` edge that samples ``presetn`` high it shows
+       the core's pending, enabled interrupts again. Otherwise the access in
        progress gets no completion. The core is untouched: an access whose
        request the bridge had raised completes there as if it had been
        answered (it takes effect, or is refused, by the rules below), and its
@@ -210,16 +213,17 @@ Resets
 An APB access that the bridge takes up 10 ``clk`` cycles or more after
 ``rst_n`` is sampled low, and before the reset status has crossed back (4
 ``pclk`` cycles after the core leaves reset at most), is refused. After
-``presetn``, the bridge takes up an access only once its synchronizers show
-the core's reset status, so an access held back by ``presetn`` is judged by
-the status at that time. An access that meets either
-edge of a core reset can be refused or accepted, and its completion says
-which: it ends with ``apb_pslverr`` exactly when it was refused, a refused
-access has no effect, and an accepted write has taken effect to its commit
-point (section Access completion and commit points). This holds for a core
-reset, a ``presetn`` reset or both, in any cycle of the access. The first
-access after ``presetn`` alone is held with wait states and completes
-normally.
+``presetn``, the bridge leaves its own reset at the third ``pclk`` edge that
+samples ``presetn`` high, and takes up an access from the fifth such edge on,
+once its synchronizers show the core's reset status. An access held back by
+``presetn`` is therefore judged by the status at that time. An access that
+meets either edge of a core reset can be refused or accepted, and its
+completion says which: it ends with ``apb_pslverr`` exactly when it was
+refused, a refused access has no effect, and an accepted write has taken
+effect to its commit point (section Access completion and commit points).
+This holds for a core reset, a ``presetn`` reset or both, in any cycle of the
+access. The first access after ``presetn`` alone is held with wait states and
+completes normally.
 
 The loop delay to set is D = L + 12, where L is the delay in cycles from
 ``dac_out`` to ``obs_in`` outside the block, because an input pair reaches
@@ -296,12 +300,14 @@ Write them as 0, because a later release may give them a meaning, as release
      - SHADOW[i], i < K
      - RW
      - identity
-     - [13:0] shadow coefficient i, Q2.11; reads sign-extended
+     - [13:0] shadow coefficient i, Q2.11; reads sign-extended. The
+       addresses with i from K to 15 are unmapped.
    * - 0x080 + 4i
      - ACTIVE[i], i < K
      - RO
      - identity
-     - [13:0] active coefficient i, Q2.11; reads sign-extended
+     - [13:0] active coefficient i, Q2.11; reads sign-extended. The
+       addresses with i from K to 15 are unmapped.
    * - 0x400 + 8n
      - SUM_LO[n], n < K(K + 1)
      - RW
@@ -311,7 +317,8 @@ Write them as 0, because a later release may give them a meaning, as release
      - SUM_HI[n], n < K(K + 1)
      - RW
      - 
-     - [7:0] bits 39:32 of running sum n; reads sign-extended
+     - [7:0] bits 39:32 of running sum n; reads sign-extended. The SUM_LO
+       and SUM_HI addresses with n from K(K + 1) to 127 are unmapped.
 
 The identity set has coefficient 0 at 2,048 (1.0) and all others at 0.
 Coefficient i multiplies basis term i, where i = f x ``MEMORY_DEPTH`` + t for
@@ -325,7 +332,8 @@ sum n in one step. Running sums have no reset value.
 
 PHASE reads 0 idle, 1 capture, 2 correlation passes, 3 solver load,
 4 triangularization, 5 back-substitution, 6 update, 7 waiting for the swap,
-8 clearing the running sums.
+8 clearing the running sums. PHASE reads 0 exactly when BUSY is clear, which
+includes the time in which an aborted capture runs on.
 
 The version in ID tells software which rules apply. Releases 1.0.1, 1.1 and
 1.1.1 all read version 1, so software that reads version 1 must allow for
@@ -344,8 +352,9 @@ that it opens on single tones.
 Commands
 --------
 
-A write to COMMAND sets exactly one bit. A write with more than one bit set is
-refused, and a write of 0 has no effect.
+A write to COMMAND sets exactly one of bits 3:0. Bits 31:4 are reserved and
+ignored. A write with more than one of bits 3:0 set is refused, and a write
+with none of them set (0x10, for example) has no effect.
 
 START
   Copies CONFIG (NARROWBAND included), GAIN and DELAY into working
@@ -358,10 +367,14 @@ ABORT
   passes stay in the running-sum memory (the row of the pass in progress is
   undefined, since an ABORT during its write-back leaves it partly written),
   the coefficients are kept, and ABORTED and ERROR are set. BUSY is clear by
-  the first STATUS read after the ABORT. A capture in progress runs on to its
-  end without effect, and a START in that time waits for it. Once the update
-  has begun, ABORT has no effect and the adaptation completes. ABORT has no
-  effect on CLEAR_SUMS.
+  the first STATUS read after the ABORT. An ABORT in phase 1 lets the capture
+  that it meets run on to its end without effect, also one still waiting for
+  its frame boundary, and a START in that time waits for it and then runs as
+  usual. A START that is itself still waiting for an older aborted capture
+  has no capture of its own yet, so an ABORT then leaves only the older one
+  running. Once the update has begun, ABORT has no effect and sets no flag,
+  and the adaptation completes. During CLEAR_SUMS, ABORT has no effect and
+  sets no flag.
 SWAP
   Requests a swap of the shadow bank into the active bank at the next frame
   boundary. SWAP_PENDING is set until the swap. After an APB-requested swap,
@@ -373,8 +386,12 @@ CLEAR_SUMS
 
 An adaptation ends with DONE set in IRQ_STATUS when its swap has taken place
 (or after its last pass with ACCUMULATE_ONLY), and with ERROR set when it stops
-on a singular matrix or on ABORT. ADAPT_CYCLES is updated by every adaptation
-that swaps.
+on a singular matrix or on ABORT. BUSY and PHASE clear at the edge that ends
+the adaptation, and the IRQ_STATUS bit is set one edge later. For an
+adaptation that swaps, that is the edge that ends frame cycle 0 after the swap,
+which also updates ADAPT_CYCLES. In that frame cycle 0, STATUS still reads
+BUSY with PHASE 7, while SWAP_PENDING is already clear. ADAPT_CYCLES is
+updated by every adaptation that swaps.
 
 Access rules
 ------------
@@ -388,9 +405,11 @@ in which two requests meet on one register, memory or bank is listed here.
    * - Case
      - Outcome
    * - Any access while the core is in reset or its reset status is crossing
-     - Refused by the bridge itself, with no handshake: the access ends
-       after exactly one wait state (``apb_pready`` is low in the first cycle
-       of the access phase and high in the second)
+     - Refused by the bridge itself, with no handshake. The access ends
+       after one wait state (``apb_pready`` is low in the first cycle of the
+       access phase and high in the second), or after up to two for the
+       first access after ``presetn``, which the bridge holds until its
+       synchronizers settle (section Resets)
    * - Unmapped address, or a write to an RO register
      - Refused
    * - Write to SHADOW while BUSY
@@ -431,9 +450,10 @@ Access completion and commit points
 
 An access ends with ``apb_pslverr`` exactly when it was refused. A refused
 access has no effect, and an accepted write takes effect. Accepted accesses
-that change nothing still end without an error: reads, a COMMAND write of 0,
-ABORT while idle, SWAP while SWAP_PENDING is set. Refused means refused by the
-access rules above, or cut by a core reset before its commit point.
+that change nothing still end without an error: reads, a COMMAND write with
+none of bits 3:0 set, ABORT while idle, SWAP while SWAP_PENDING is set.
+Refused means refused by the access rules above, or cut by a core reset
+before its commit point.
 
 The commit point of an access is the ``clk`` edge at which it takes effect.
 The core raises its acknowledge at that edge and never before, and answers
@@ -479,7 +499,8 @@ synchronized core reset is low at that edge.
      - Edge 3, at which the sequencer or the coefficient bank takes the
        command (BUSY, ABORTED or SWAP_PENDING change there)
      - Wins: refused, and the command has no effect
-   * - COMMAND write of 0, ABORT while idle, SWAP while SWAP_PENDING
+   * - COMMAND write with none of bits 3:0 set, ABORT while idle, SWAP
+       while SWAP_PENDING
      - Edge 3; nothing changes there
      - Wins: refused
    * - CLEAR_SUMS

@@ -26,7 +26,7 @@ Parameters
      - Meaning
    * - ``MEMORY_DEPTH``
      - 3
-     - Taps per basis function
+     - Taps per basis function. The RTL also takes 2.
    * - K
      - 9
      - Basis terms, 3 x ``MEMORY_DEPTH``
@@ -163,9 +163,9 @@ identity set (w_0 = 2,048, others 0) the output equals the input.
 
 The forward latency from input register to output register is 11 cycles,
 against a limit of 13. The tap line holds one cycle of recoded basis terms for
-both lanes, which gives taps 0 to 2 of both lanes. A shadow write to an index
-of K or more is ignored. Long paths are cut by
-pipeline registers, never by multicycle paths.
+both lanes, which gives taps 0 to 2 of both lanes. The shadow write port of
+``dpd_forward`` ignores an index of K or more. Long paths are cut by pipeline
+registers, never by multicycle paths.
 
 Coefficient banks and swap
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -239,7 +239,8 @@ line and forms the error
 
 where g y(n) is the exact product of the 12-bit unsigned gain and the 12-bit
 observation (both integers). Pass i (the row) then accumulates, for
-n = ``MEMORY_DEPTH`` - 1 to 2,047 (2,046 samples at depth 3):
+n = ``MEMORY_DEPTH`` - 1 to 2,047 (2,046 samples at depth 3 and 2,047 at
+depth 2):
 
   acc_j += phi_i(n) phi_j(n) for j < K, and acc_K += phi_i(n) e(n)
 
@@ -307,8 +308,8 @@ at each step, and the two rotating cells take two more columns in lock step. The
 vectoring cell stores its 18 decisions and the negation, and then rotates like
 the others, so that each round of 18 micro-rotations and the correction
 rotates three columns. A rotation of row i against pivot j takes
-ceil((N - j) / 3) rounds, 105 rounds in all at depth 3. The grouping changes
-no result.
+ceil((N - j) / 3) rounds, 105 rounds in all at depth 3 and 34 at depth 2. The
+grouping changes no result.
 
 Singular test
 ^^^^^^^^^^^^^
@@ -323,6 +324,15 @@ The matrix is singular when any of these holds:
 
 The solve then stops, SINGULAR and ERROR are set, and the coefficients are
 kept. Constant and all-zero captures always trip the test.
+
+Weak broadband input trips the first threshold too, because its cube-term
+pivots fall faster with the level than p_0 does. Below an rms of about 0.22 of
+full scale some captures are flagged, so a lane whose input stays that weak
+keeps its coefficients and does not adapt. With white Gaussian input through
+the amplifier model, the first threshold flags none of 200 captures at rms
+0.22, 8 at 0.21, 20 at 0.2, 69 at 0.18 and 128 at 0.15 (model/input_level.py,
+the same 200 draws of seeds 1,000 to 1,199 at every level, about 30 seconds on
+four processes).
 
 The second threshold catches single tones. The three x taps of a sampled
 sinusoid are linearly dependent, and p_2 of a tone is close to zero in exact
@@ -621,7 +631,7 @@ Adaptation sequence and timing
    :header-rows: 1
 
    * - Step
-     - Cycles at depth 3
+     - Cycles
    * - Wait for the frame boundary, capture
      - D + 1,024 after the boundary
    * - K passes
@@ -638,34 +648,68 @@ Adaptation sequence and timing
 Each step has a fixed length that does not depend on the data. The sequencer
 counts ADAPT_CYCLES from the end of the last capture (its cycle D + 1,024) to
 the frame boundary at which the new set becomes active. The lengths are set in
-the RTL and used by the model:
+the RTL. The reference model uses the depth 3 column, and the solver and
+correlator unit testbenches check T_PASS to T_SOLVE and the end of a singular
+solve at both depths.
 
 .. list-table::
    :header-rows: 1
 
    * - Constant
-     - Cycles
+     - Depth 3
+     - Depth 2
    * - T_PASS
+     - 2,072
      - 2,072
    * - T_LOAD
      - 185
+     - 89
    * - T_TRI
      - 2,308
+     - 798
    * - T_BACK
      - 694
-   * - T_SOLVE
-     - 3,187, from the solver's start to its swap request
+     - 393
+   * - T_SOLVE, from the solver's start to its swap request
+     - 3,187
+     - 1,280
+   * - End of a singular solve, T_LOAD + T_TRI
+     - 2,493
+     - 887
+   * - Swap request after the capture end, 1 + K x T_PASS + T_SOLVE
+     - 21,836
+     - 13,713
+   * - Worst case from capture end to swap
+     - 22,860
+     - 14,737
 
-A singular solve ends in the last cycle of the triangularization, 2,493 cycles
-after the solver's start. The first pass starts in the cycle after the capture
-ends, each pass starts in the cycle after the previous one ends, and the
-solver starts in the cycle after the last pass, so the swap request comes
-1 + K x T_PASS + T_SOLVE = 21,836 cycles after the capture end. The swap then
-waits for the next frame boundary.
+A pass has a fixed schedule of 2,072 cycles at either depth, which covers the
+2,048 samples, the pipeline and the write-back of the N sums. The solver's
+lengths follow from its schedule:
+
+* T_LOAD = 2 K N + 5, for the two reads of the K x N running sums and 5
+  cycles of read latency.
+* T_TRI is the sum over pivots j = 0 to K - 2 of 2 (N - j) + 20 R_j + 12, plus
+  8. Pivot j loads and stores its row of N - j entries at one a cycle, and
+  runs R_j = (K - 1 - j) ceil((N - j) / 3) rounds of 20 cycles, with 12 more
+  to fill and drain the cells. The last row's sign fix and the singular test
+  take the final 8 cycles.
+* T_BACK is 28 cycles for step K - 1, whose row has no products, plus
+  p + 36 + 20 ceil(p / 3) for each step with p = 1 to K - 1 products, plus
+  4 K + 6 for the update up to the swap request. A step fetches its row
+  (p + 2 cycles), forms its products in ceil(p / 3) linear rounds (20 cycles
+  each, and 12 more) and divides (22 cycles).
+
+A singular solve ends in the last cycle of the triangularization. The first
+pass starts in the cycle after the capture ends, each pass starts in the cycle
+after the previous one ends, and the solver starts in the cycle after the last
+pass, which gives the swap request's cycle in the table. The swap then waits
+for the next frame boundary, up to 1,024 cycles more.
 
 The limit is 25,000 cycles from capture end to swap. At depth 3 the worst case
-is 21,836 + 1,024 = 22,860 cycles, which leaves 2,140 cycles of margin. The
-solver takes 3,187 of the 4,000 cycles that the plan allows it.
+leaves 2,140 cycles of margin, and at depth 2 it leaves 10,263. The solver
+takes 3,187 of the 4,000 cycles that the plan allows it at depth 3, and 1,280
+at depth 2.
 
 Clocks, resets and crossings
 ----------------------------
@@ -680,7 +724,7 @@ Clocks, resets and crossings
      - 888.9 ps
      - Everything but the APB bridge
    * - ``pclk``
-     - 5.0 ns, asynchronous
+     - 5.0 ns or longer, asynchronous
      - APB bridge, its synchronizers and ``apb_irq``
 
 Both resets are asynchronous at the pins and are synchronized into their own
@@ -689,11 +733,26 @@ synchronous reset or none, because the kit's scan flip-flops have no
 asynchronous reset. Every clock-gate enable includes its domain's synchronized
 reset, so gated registers are reset too.
 
-The minimum low time of ``rst_n`` is 32 ``clk`` cycles. It covers the two
-synchronizer stages, the clock gates' latches, the flush of the forward pipeline
-(the input register is reset and 11 stages fill with zeros behind it), and
-more than two ``pclk`` cycles for the reset status to reach the APB bridge. The
-minimum low time of ``presetn`` is 4 ``pclk`` cycles.
+The minimum low time of ``rst_n`` is 32 ``clk`` cycles and 4 ``pclk`` cycles,
+with both clocks running. The 32 cycles cover the two synchronizer stages, the
+clock gates' latches and the flush of the forward pipeline (the input register
+is reset and 11 stages fill with zeros behind it).
+
+The ``pclk`` cycles let the reset status reach the APB bridge while the core
+is still in reset, so that an access whose request the bridge raises just
+before it sees the status is refused by the core. ``core_ready`` falls at most
+4 ``clk`` edges after ``rst_n`` falls (two synchronizer stages, one more edge
+if the first stage goes metastable, and the flag's own register). The bridge's
+synchronizer shows it within 3 ``pclk`` periods, and a request raised up to
+that edge reaches the core and is refused within 4 more ``clk`` edges. The
+core sees its reset at every ``clk`` edge up to one period after ``rst_n``
+rises, so ``rst_n`` must stay low for 3 T_pclk + 7 T_clk. The longer of
+32 T_clk and 4 T_pclk covers that at every ``pclk`` period. The 32 cycles do
+up to a ``pclk`` period of 8.3 T_clk (7.4 ns), and the 4 ``pclk`` cycles from
+7 T_clk (6.2 ns) on. At 200 MHz the bound is 21.2 ns, against a minimum low
+time of 28.4 ns. The upper limit of 200 MHz is the ``pclk`` constraint at
+which the bridge is timed, and the crossing sets no lower limit. The minimum
+low time of ``presetn`` is 4 ``pclk`` cycles.
 
 Register access crosses by a four-phase request and acknowledge handshake
 through two-flip-flop synchronizers (``dpd_sync``). Address, write data and read
