@@ -53,22 +53,26 @@ run_bench() {
     fi
 }
 
+# Choose the RTL copy
+rtl=${RTL_DIR:-$root/rtl}
+echo "INFO RTL from $rtl"
+
 run_bench tb_sram \
-    "$root/rtl/dpd_sram_256x64.v" \
+    "$rtl/dpd_sram_256x64.v" \
     "$root/tb/models/fakeram_256x64.v"
 
 run_bench tb_crossing \
-    "$root/rtl/dpd_apb_bridge.v" \
-    "$root/rtl/dpd_regs.v" \
-    "$root/rtl/dpd_sync.v" \
-    "$root/rtl/dpd_reset_sync.v" \
-    "$root/rtl/dpd_clock_gate.v" \
-    "$root/rtl/dpd_sram_128x64.v" \
+    "$rtl/dpd_apb_bridge.v" \
+    "$rtl/dpd_regs.v" \
+    "$rtl/dpd_sync.v" \
+    "$rtl/dpd_reset_sync.v" \
+    "$rtl/dpd_clock_gate.v" \
+    "$rtl/dpd_sram_128x64.v" \
     "$root/tb/models/fakeram7_128x64.v" \
     "$cell_model"
 
 run_bench tb_sequencer \
-    "$root/rtl/dpd_sequencer.v"
+    "$rtl/dpd_sequencer.v"
 
 if [ $failed -ne 0 ]; then
     echo "FAIL control unit tests"

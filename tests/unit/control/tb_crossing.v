@@ -120,6 +120,18 @@ module tb_crossing;
         end
     end
 
+    // Stand in for the correlator's first sum write after CLEAR_SUMS
+    reg  [2:0] clear_delay;
+    wire       clear_write = clear_delay[2];
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            clear_delay <= 3'd0;
+        end else begin
+            clear_delay <= {clear_delay[1:0], cmd_clear};
+        end
+    end
+
     dpd_regs #(.MEMORY_DEPTH(MEMORY_DEPTH)) u_regs (
         .clk(clk), .rst_n(core_rst_n), .scan_en(1'b0),
         .cross_request(cross_request), .cross_addr(cross_addr), .cross_write(cross_write), .cross_wdata(cross_wdata),
@@ -133,7 +145,8 @@ module tb_crossing;
         .shadow_we(shadow_we), .shadow_index(shadow_index), .shadow_data(shadow_data),
         .shadow_coef(shadow_coef), .active_coef(active_coef),
         .swap_done(swap_done), .copy_reload(copy_reload),
-        .sum_ce(sum_ce), .sum_we(sum_we), .sum_addr(sum_addr), .sum_wdata(sum_wdata), .sum_rdata(sum_rdata)
+        .sum_ce(sum_ce), .sum_we(sum_we), .sum_addr(sum_addr), .sum_wdata(sum_wdata), .sum_rdata(sum_rdata),
+        .clear_write(clear_write)
     );
 
     dpd_sram_128x64 u_sram_s (

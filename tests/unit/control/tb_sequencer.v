@@ -116,7 +116,11 @@ module tb_sequencer;
     end
 
     // Capture unit: waits for the next boundary, ends in capture cycle D + 1024
+    // Busy stays set through the tail cycle after done, and a start is taken
+    // there as well, as in the real unit. A start anywhere else while busy is
+    // an error.
     reg     capture_armed;
+    reg     capture_tail;
     integer capture_cycle;
     reg [8:0] capture_delay;
     always @(posedge clk) begin
@@ -124,17 +128,21 @@ module tb_sequencer;
             capture_busy <= 1'b0;
             capture_armed <= 1'b0;
             capture_done <= 1'b0;
+            capture_tail <= 1'b0;
             capture_cycle <= 0;
         end else begin
             capture_done <= 1'b0;
+            capture_tail <= capture_done;
             if (capture_start) begin
-                if (capture_busy) begin
+                if (capture_busy && !capture_tail) begin
                     $display("FAIL capture_start while the capture unit is busy at %0d", cycle);
                     errors = errors + 1;
                 end
                 capture_busy <= 1'b1;
                 capture_armed <= 1'b0;
                 capture_delay <= work_delay;
+            end else if (capture_tail) begin
+                capture_busy <= 1'b0;
             end else if (capture_busy && !capture_armed && frame_count == 10'd1023) begin
                 capture_armed <= 1'b1;
                 capture_cycle <= 0;
@@ -144,7 +152,6 @@ module tb_sequencer;
                     capture_done <= 1'b1;
                 end
                 if (capture_cycle == capture_delay + 1024) begin
-                    capture_busy <= 1'b0;
                     capture_armed <= 1'b0;
                 end
             end
@@ -170,7 +177,9 @@ module tb_sequencer;
             if (corr_abort) begin
                 pass_busy <= 1'b0;
             end else if (pass_start) begin
-                if (pass_busy || capture_busy) begin
+                // The first pass starts in the capture's tail cycle, where
+                // capture busy is still set.
+                if (pass_busy || (capture_busy && !capture_tail)) begin
                     $display("FAIL pass_start while a pass or capture runs at %0d", cycle);
                     errors = errors + 1;
                 end
@@ -497,9 +506,112 @@ module tb_sequencer;
         end
     endtask
 
+    // Abort a capture, then START a few cycles either side of its done
+    localparam SWEEP_SPAN = 4;
+    // The step limit covers a boundary wait, a capture at any D and K passes,
+    // with more than a frame to spare.
+    localparam SWEEP_LIMIT = 4 * 1024 + K * T_PASS;
+    integer        done_cycle;
+    integer        restart_cycle;
+    integer        restart_captures;
+    integer        restart_capture_cycle;
+    integer        expected_capture_cycle;
+    integer        step_cycles;
+    reg [8*72-1:0] step_label;
+
+    task start_across_capture_end(input before_boundary, input integer start_offset);
+        begin
+            ok = 1'b1;
+            if (before_boundary) begin
+                $sformat(step_label, "abort before the boundary, START at done %0s %0d",
+                         start_offset < 0 ? "-" : "+", start_offset < 0 ? -start_offset : start_offset);
+            end else begin
+                $sformat(step_label, "abort during capture, START at done %0s %0d",
+                         start_offset < 0 ? "-" : "+", start_offset < 0 ? -start_offset : start_offset);
+            end
+            cfg_batch = 4'd0;
+            cfg_keep = 1'b0;
+            cfg_accumulate_only = 1'b1;
+            cfg_delay = 9'd3;
+
+            // Start mid-frame and abort
+            wait (!capture_busy);
+            @(negedge clk);
+            while (frame_count != 10'd100) @(negedge clk);
+            pulse(0);
+            if (before_boundary) begin
+                repeat (5) @(negedge clk);
+            end else begin
+                while (!(capture_armed && capture_cycle == 400)) @(negedge clk);
+            end
+            if (capture_armed === before_boundary) begin
+                $display("FAIL %0s: capture armed %b at the ABORT", step_label, capture_armed);
+                ok = 1'b0;
+            end
+            pulse(1);
+            @(negedge clk);
+            if (busy || !flag_aborted || !capture_busy) begin
+                $display("FAIL %0s: after ABORT busy %b aborted %b capture busy %b", step_label, busy, flag_aborted, capture_busy);
+                ok = 1'b0;
+            end
+
+            // Find the aborted capture's done
+            while (!capture_armed) @(negedge clk);
+            done_cycle = cycle + capture_delay + 1024 - capture_cycle;
+
+            // Place the START
+            while (cycle < done_cycle + start_offset - 1) @(negedge clk);
+            pulse(0);
+            restart_cycle = command_cycle;
+            if (restart_cycle != done_cycle + start_offset) begin
+                $display("FAIL %0s: START in cycle %0d, done in %0d", step_label, restart_cycle, done_cycle);
+                ok = 1'b0;
+            end
+
+            // Watch the restart up to DONE
+            restart_captures = 0;
+            restart_capture_cycle = 0;
+            step_cycles = 0;
+            while (!event_done && !event_error && step_cycles < SWEEP_LIMIT) begin
+                @(negedge clk);
+                step_cycles = step_cycles + 1;
+                if (capture_start) begin
+                    if (restart_captures == 0) restart_capture_cycle = cycle;
+                    restart_captures = restart_captures + 1;
+                end
+            end
+
+            // Check the outcome
+            expected_capture_cycle = (restart_cycle > done_cycle ? restart_cycle : done_cycle) + 1;
+            if (!event_done && !event_error) begin
+                $display("FAIL %0s: no DONE within %0d cycles of START, phase %0d", step_label, SWEEP_LIMIT, phase);
+                ok = 1'b0;
+
+                // Abort the hung adaptation so the next step starts from idle
+                pulse(1);
+                repeat (4) @(negedge clk);
+            end else if (event_error) begin
+                $display("FAIL %0s: ERROR instead of DONE in cycle %0d", step_label, cycle);
+                ok = 1'b0;
+            end else begin
+                if (restart_captures != 1 || restart_capture_cycle != expected_capture_cycle) begin
+                    $display("FAIL %0s: %0d capture starts, first at %0d, expected one at %0d", step_label, restart_captures, restart_capture_cycle, expected_capture_cycle);
+                    ok = 1'b0;
+                end
+                @(negedge clk);
+                if (busy || event_error || flag_aborted) begin
+                    $display("FAIL %0s: busy or error after done", step_label);
+                    ok = 1'b0;
+                end
+            end
+            check(ok, step_label);
+        end
+    endtask
+
     integer swaps_before;
     integer errors_before;
     integer n;
+    integer offset;
 
     initial begin
         // Reset from an unknown state
@@ -597,6 +709,15 @@ module tb_sequencer;
         drain = 1'b1;
         adaptation(4'd0, 1'b0, 1'b1, 9'd0, "START after an aborted capture");
         drain = 1'b0;
+
+        // Sweep the START across the aborted capture's done
+        $display("INFO START swept across the end of an aborted capture");
+        for (offset = -SWEEP_SPAN; offset <= SWEEP_SPAN; offset = offset + 1) begin
+            start_across_capture_end(1'b0, offset);
+        end
+        for (offset = -SWEEP_SPAN; offset <= SWEEP_SPAN; offset = offset + 1) begin
+            start_across_capture_end(1'b1, offset);
+        end
 
         // Clear the running sums
         $display("INFO clear");
