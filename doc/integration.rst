@@ -11,17 +11,14 @@ Hand-off views
 --------------
 
 ``make views`` builds the final database if it is out of date and writes the
-views to build/views under the block's name. These are release 1.0.1's
-views. Release 1.1.1's views, of the all-layer ECO's database, come from
-``make patch-views`` into build/patch/views, and release 1.2's, of the
-metal-only change on it, from ``make metal-views`` into build/metal/views,
-each with the same files and names, the same read-back and the same
-comparison of the models with flat timing. Take one set only: release
-1.1.1's netlist carries the spare cells and the changed APB handshake, and
-release 1.2's uses some of those spares for the ID version and the
-NARROWBAND switch. The LEF of every release has the same outline and pins.
-Release 1.1.1 has release 1.1's function, and differs from release 1.1's
-layout in its repair cells and in some cell and net names.
+views to build/views under the block's name. These are release 1.1.2's
+views. The views of releases 1.0.1, 1.1.1 and 1.2 are built at commit
+1d69d2f (``make views``, ``patch-views`` and ``metal-views``), with the same
+files and names. Take one set only. Release 1.1.2 has release 1.1.1's
+function with the START hand-off after an ABORT mended, in a layout of its
+own with its own spare cells, so its netlist, layout and timing differ from
+the earlier releases'. The LEF of every release has the same outline and
+pins.
 
 .. list-table::
    :header-rows: 1

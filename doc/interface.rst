@@ -249,16 +249,16 @@ Write them as 0, because a later release may give them a meaning, as release
    * - 0x000
      - ID
      - RO
-     - 0x5744_0303 from release 1.2, 0x5744_0103 before
-     - [31:16] 0x5744, [15:8] version (3 from release 1.2, 1 before),
+     - 0x5744_0103, and 0x5744_0303 in release 1.2
+     - [31:16] 0x5744, [15:8] version (1, and 3 in release 1.2),
        [7:0] ``MEMORY_DEPTH``
    * - 0x004
      - CONFIG
      - RW
      - 0
      - [2:0] STEP_SHIFT k, [7:4] BATCH (captures per adaptation minus 1),
-       [8] KEEP, [9] ACCUMULATE_ONLY, [10] NARROWBAND (from release 1.2,
-       reserved before)
+       [8] KEEP, [9] ACCUMULATE_ONLY, [10] NARROWBAND (in release 1.2,
+       reserved in the others)
    * - 0x008
      - GAIN
      - RW
@@ -335,13 +335,20 @@ PHASE reads 0 idle, 1 capture, 2 correlation passes, 3 solver load,
 8 clearing the running sums. PHASE reads 0 exactly when BUSY is clear, which
 includes the time in which an aborted capture runs on.
 
-The version in ID tells software which rules apply. Releases 1.0.1, 1.1 and
-1.1.1 all read version 1, so software that reads version 1 must allow for
-release 1.0.1's exception to the completion rule, in which an APB write whose
-acknowledge meets a core reset can take effect and still end with
-``apb_pslverr``. Version 3, from release 1.2, means the completion rule of
-section Access completion and commit points without exception, and the
-NARROWBAND bit. Version 2 is not used.
+The version in ID tells software which rules apply. Releases 1.0.1 to 1.1.2
+read version 1, and release 1.2 reads version 3 (version 2 is not used).
+Software that reads version 1 must allow for release 1.0.1's exception to the
+completion rule, in which an APB write whose acknowledge meets a core reset
+can take effect and still end with ``apb_pslverr``. Version 3 means the
+completion rule of section Access completion and commit points without
+exception, and the NARROWBAND bit.
+
+In every release before 1.1.2, release 1.2 included, a START that the core
+takes while an aborted capture still runs waits in PHASE 1 until a core
+reset. The version does not tell release 1.1.2 apart, so software that must
+also run on those releases waits 2,600 ``clk`` cycles (2.4 us) after an ABORT
+in phase 1 before it writes START. The aborted capture has ended by then,
+since it ends at most 2,048 + D + 2 cycles after the ABORT.
 
 NARROWBAND turns off the solver's tone test (the second singular threshold)
 for an adaptation that starts with it set, so that narrowband input can
@@ -357,11 +364,11 @@ ignored. A write with more than one of bits 3:0 set is refused, and a write
 with none of them set (0x10, for example) has no effect.
 
 START
-  Copies CONFIG (NARROWBAND included), GAIN and DELAY into working
-  registers and starts an adaptation: BATCH + 1 captures, each followed by K
-  correlation passes, then the solve, the update and the swap. Clears
-  SINGULAR, ABORTED and SATURATED. With ACCUMULATE_ONLY set, the adaptation
-  ends after the last pass.
+  Copies CONFIG (NARROWBAND included, in release 1.2), GAIN and DELAY into
+  working registers and starts an adaptation: BATCH + 1 captures, each
+  followed by K correlation passes, then the solve, the update and the swap.
+  Clears SINGULAR, ABORTED and SATURATED. With ACCUMULATE_ONLY set, the
+  adaptation ends after the last pass.
 ABORT
   Stops a running adaptation before its update step. The sums of completed
   passes stay in the running-sum memory (the row of the pass in progress is

@@ -320,7 +320,7 @@ The matrix is singular when any of these holds:
 * p_i x 2^SINGULAR_SHIFT < p_0 for any pivot, with SINGULAR_SHIFT = 13
 * p_2 x 2^TONE_SHIFT < p_0, with TONE_SHIFT = 8, at ``MEMORY_DEPTH`` 3, where
   p_2 belongs to the third x tap, unless the adaptation runs with NARROWBAND
-  set (from release 1.2)
+  set (in release 1.2)
 
 The solve then stops, SINGULAR and ERROR are set, and the coefficients are
 kept. Constant and all-zero captures always trip the test.
@@ -391,9 +391,9 @@ they lie close to DC or to half the sample rate, and less often the wider they
 are. At width 0.1 it flags 5 of 27 captures, all in the bands 0 to 0.1 and 0.4
 to 0.5, and it flags no band of width 0.15 or more. The first threshold also
 flags a few bands of width 0.03 to 0.075 centred on a quarter of the sample
-rate. With NARROWBAND clear, and in every release before 1.2, you should
+rate. With NARROWBAND clear, and in every release but 1.2, you should
 therefore expect SINGULAR after a capture of narrowband input, so a lane
-whose input is narrowband does not adapt. From release 1.2 the narrowband
+whose input is narrowband does not adapt. In release 1.2 the narrowband
 switch below lets it adapt.
 
 A capture that passes both tests can still determine some coefficients poorly.
@@ -405,7 +405,7 @@ k, and restore a known set by APB if the result is in doubt.
 Narrowband switch
 """""""""""""""""
 
-From release 1.2, CONFIG bit NARROWBAND turns the second threshold off. START
+In release 1.2, CONFIG bit NARROWBAND turns the second threshold off. START
 copies it with the rest of CONFIG, so a write during an adaptation does not
 change the running one. The first threshold and the test of p_0 = 0 still
 apply, so constant and all-zero captures still stop the solve, and so do 968
@@ -860,7 +860,7 @@ the synchronized core reset (active low, synchronous).
      - ``pass_done``, ``clear_done``, ``saturated``, read ports of C0 to C3,
        port of S
    * - ``dpd_solver``
-     - ``start``, ``abort``, ``step_shift[2:0]``, ``narrowband`` (from release
+     - ``start``, ``abort``, ``step_shift[2:0]``, ``narrowband`` (in release
        1.2, the START copy of CONFIG NARROWBAND), ``active_coef``, ``reload``,
        read data of S and W
      - ``done``, ``singular``, ``phase[1:0]``, ``shadow_we``,
@@ -993,10 +993,11 @@ start, and its sign-off read the same 1.02% and 1.29%.
 Spare cells
 -----------
 
-Release 1.1 adds spare cells in the same all-layer change as its functional
-ECO, so that a later fix can be made in the metal layers alone. They stand in
-groups on a regular grid, in whitespace of the release 1.0.1 layout, and no
-existing cell is moved to make room for them.
+The layout carries spare cells, so that a later fix can be made in the metal
+layers alone. The flow places them in groups on a regular grid, in the
+whitespace of the legal placement and before the clock tree, and no placed
+cell moves to make room for them. Releases 1.1 and 1.1.1 carry spares of the
+same plan, which their all-layer ECO added to release 1.0.1's routed layout.
 
 A group must lie within about 25 um of any point of the logic, measured along
 the routing directions (x plus y). A grid of pitch p_x by p_y meets this when
@@ -1008,15 +1009,15 @@ SRAM, its halo or the 2 um beyond it, or within 3 um of the south or west
 core edge, moves to the centroid of its region's logic (8 points, all in the
 top two rows, move into the channels beside the SRAMs). A region with less
 than a tenth of the mean logic of a region gets no group: the two regions
-under the SRAMs hold 95 and 35 cells, within reach of their neighbours'
-groups. This leaves 30 groups.
+under the eastern SRAMs hold 42 and 18 cells, within reach of their
+neighbours' groups. This leaves 30 groups.
 
 Every group holds a base set of 11 cells: two inverters, two 2-input NANDs,
 two 2-input NORs, an AOI21, an OAI21, a 2-to-1 mux, a buffer and a scan
 flip-flop. A group grows to 1% of its region's logic cells where that is more
 than 11, and the cells beyond the base set are shared out in proportion to
 the functions of the region's own cells, sorted as below. The groups along
-the south edge, over the forward path's adders, so take 4 or 5 XNOR2 spares,
+the south edge, over the forward path's adders, so take 3 or 4 XNOR2 spares,
 and those of the middle rows more NAND, NOR, AOI and OAI spares.
 
 .. list-table::
@@ -1076,190 +1077,13 @@ dont_touch, so that repair never sizes, moves or removes them. The spare
 flip-flops are not, because the clock tree builder stops on a dont_touch
 register (ODB-0370).
 
-Spares are counted apart from the logic in every cell figure. The ECO's
-report gives their count, area and the utilization with and without them.
+Spares are counted apart from the logic in every cell figure. The spare
+stage's report gives their count, area and the utilization with and without
+them. Run 14 placed 458 spare cells and 60 tie cells (59.7 um2), and the
+utilization at placement is 51.31% without them and 51.62% with them.
 
-Repeatable builds
-^^^^^^^^^^^^^^^^^
-
-Release 1.1.1 is release 1.1's ECO built so that its own commit rebuilds it
-byte for byte. Release 1.1's netlist stage ordered the gates that it swept by
-OpenROAD object handles, whose text is an address, so the free ids, and then
-the spare and repair cells' ids and the routes, changed from run to run.
-Every list that decides an id, a name, a placement or a route is now ordered
-by the objects' names. ``make patch-repeat`` builds the ECO stages a second
-time from the same release 1.0.1 database in build/patch_repeat, and
-eco/flow/compare_builds.sh then fails unless the two final databases, DEFs
-and netlists are byte-equal and the two GDS files have the same layout
-digest.
-
-ECO change counts
-^^^^^^^^^^^^^^^^^
-
-The ECO's sign-off configuration bounds three counts of its frozen check
-against release 1.0.1's routed database: the cells added, the cells removed
-and the nets rerouted. Sign-off counts a net as rerouted when it is new, when
-its pins or its wire changed, and counts each net of a removed gate too. Each
-bound is what the stages fix before routing plus an allowance for the
-routing stage, so a build that changes more than the patch and the spares
-need fails its goals.
-
-Before routing, the netlist stage's report gives the new cone gates, the
-gates that it sweeps from the old cones with their nets, and the nets whose
-pins changed, new nets included. The spare plan gives the spare and tie
-cells, and each tie cell drives a net of its own.
-
-The routing stage works in up to three rounds. After the first and the
-second it repairs slew, capacitance, fanout, setup and hold on the cells and
-nets that the change touched, and the next round reroutes what the repair
-changed. The third round routes and checks only, so a build has at most two
-repairs. Setup repair only sizes cells, and no repair removes a cell. The
-router rewrites only the changed nets and their neighbours, which are the
-nets with a wire or via on M1 to M3 within 0.2 um of a new or moved cell.
-Every other wire is held fixed and compared step by step after the route.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Cells added
-     - Cells removed
-     - Nets rerouted
-   * - New cone gates (netlist stage)
-     - 201
-     -
-     -
-   * - Nets with changed pins (netlist stage)
-     -
-     -
-     - 432
-   * - Swept gates and their nets (netlist stage)
-     -
-     - 174
-     - 174
-   * - Spare and tie cells, tie nets (spare plan)
-     - 544
-     -
-     - 61
-   * - Two repairs, 20 cells and 60 nets each
-     - 40
-     - 0
-     - 120
-   * - Neighbours changed by the router
-     -
-     -
-     - 166
-   * - Bound
-     - 785
-     - 174
-     - 953
-
-The repair allowance covers 20 added or resized cells a repair. A buffer
-splits one net into two, and a resized cell changes the pins of each of its
-nets, so 60 nets a repair allows three for each of those cells. In run 12 the
-first repair changed 20 cells and the second 3, which added 11 cells in all
-and rerouted 23 and 10 nets in the rounds after them.
-
-The neighbour allowance is a tenth of the 1,654 neighbours that the first
-round finds in the placed database before it routes. The router changes a
-neighbour's wire only where a new pin or its access lies on it, which it did
-for 78 neighbours in run 12, and the later rounds' neighbours lie around the
-few cells that a repair changed.
-
-If you change the patch or the spare plan, take the fixed parts again from
-the netlist stage's report and the spare plan, and keep the allowances.
-
-Metal-only change
------------------
-
-Release 1.2 is made on release 1.1.1's final database in the metal layers
-alone. No cell is added, removed, moved or resized, and the fill stays where
-it is, so the base layers of release 1.1.1 can be reused. The logic that the
-change needs is built from the spare cells (section Spare cells), and the
-only other edits are to connections.
-
-The change is found and built as follows:
-
-#. The patched RTL is synthesized with the release's synthesis script and
-   settings. This netlist is the change's reference, against which the final
-   netlist is proved.
-#. The patched netlist is compared with release 1.1.1's synthesis register
-   by register, by name. A register whose next state differs on random
-   vectors, or whose cone reads a register that the patch adds, is changed.
-   A new register must be a flip-flop.
-#. Each changed cone is rebuilt from the nets of the routed database where a
-   net of the patched cone is proved equal to one (by decision diagrams), and
-   from copies of the patched gates elsewhere. Before that, each changed
-   endpoint is tried with one term ANDed or ORed into one net of its own cone
-   in the database, a net that reaches no other endpoint. The term is a new
-   register, a net of the database, or such a net gated by a new register;
-   the vectors on which the function changed say where it must force the
-   net, and those on which forcing would break it say where it must not.
-   The candidates that give the patched function on every random vector are
-   proved by ABC, cheapest and earliest-arriving first, and the first that
-   holds is used. This leaves the cone's late paths as they were: the two
-   read data bits and ``small_pivot`` take 2 to 6 gates each, against copies
-   of 5 to 9 patched gates (21 spare cells for ``small_pivot`` alone). Where simulation
-   shows that the new function is the old net ANDed or ORed with a net of the
-   database, and at least 256 of the 65,536 vectors tell the two apart, that
-   form is used when it needs fewer cells.
-#. The copied gates are mapped by ABC onto the spare functions alone
-   (inverter, NAND2, NOR2, AOI21, OAI21, AO22, XNOR2 and buffer).
-#. Each new register takes the spare flip-flop, and its place in a chain,
-   with the least sum of the distance to the cone that it feeds and reads and
-   the chain's detour. Each mapped gate takes the free spare of its function
-   with the least sum of distances to the nearest other pin of each of its
-   nets, the endpoint register included, working from the routed nets
-   inward, and two more passes move gates to better spares once their
-   neighbours are placed. A used spare's inputs are cut from their tie nets.
-#. A used spare flip-flop's clock pin joins the nearest leaf net under the
-   same clock source (the clock gate or the port that its register's siblings
-   hang on), and SE joins ``scan_en``. Its place in a chain lies in one of
-   the shortest chains on its clock, so that the chains stay within one
-   flip-flop of each other, after a flip-flop under the same clock source: a
-   flip-flop on the register file's gated branch is clocked up to 80 ps after
-   the main tree, and a main-tree flip-flop ahead of it missed hold in shift
-   by 38 ps. It takes the net that fed its successor's SI, so a hold buffer
-   on that link stays ahead of it.
-#. A tap of an existing net takes the nearest point of the net's buffer
-   tree, on a net with fewer than 25 loads (the flow's fanout limit), and a
-   tap more than 12 um from that point gets a free spare buffer beside it,
-   so that the tapped net sees one input and a short stub.
-#. A register whose clock pin moves to a leaf is clocked later than on the
-   trunk, so a free spare buffer beside it goes into its scan link: on
-   ``u_solver.work_we`` the SI link otherwise kept 1.1 ps of hold at FF.
-#. A net left with a driver and no load is taken off, and its driver stays in
-   place, unloaded.
-#. The changed netlist is proved equal to the patched synthesis (ABC, every
-   register, port and macro pin) before it is routed.
-#. Only the changed nets are routed. Every other wire is held as it was,
-   except the nets within 0.2 um of a used spare on M1 to M3, which the
-   router may mend around the new pins.
-
-Timing is repaired, where it must be, only with what metal can do: routing,
-layer choice, and free spare buffers and inverters.
-
-The register ``u_solver.work_we`` hangs on a trunk net of the register clock
-tree in releases 1.0.1 to 1.1.1, where its clock pin reads the block's worst
-clock-pin slew. Release 1.2 moves the pin to the nearest leaf net of its tree
-in the same metal change.
-
-Count goals
-^^^^^^^^^^^
-
-The metal ECO's sign-off configuration bounds its counts from what the
-netlist stage finds before routing. No cell is added, removed, moved or
-resized. The bound on rerouted nets is the sum of three counts: the nets
-whose pins change, the nets taken off, and the nets with a wire within
-0.2 um of a used spare on M1 to M3, which the router may change. On a
-development build of release 1.1.1's database, the netlist stage gives 48
-and 0, and the routing stage's neighbour rule, which it applies after the
-global route and before the detailed route, gives 69, so 117 nets. The goal
-is set at 135, which leaves 18 nets (15%) for nets that a pin without access
-(DRT-1231) brings into the route.
-
-Setup and hold slack in both modes at every corner may be no more than 5 ps
-below release 1.1.1's, and power must lie within 1% of it.
+A metal-only change on these spares is built as the Wight-DPD ECO builds
+document, section Metal-only change, describes.
 
 Electrical limits
 -----------------

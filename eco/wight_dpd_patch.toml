@@ -225,7 +225,7 @@ max = 0
 
 # Change counts, each bounded by what the stages fix before routing and an
 # allowance for the routing stage's two repairs and the neighbours that its
-# router may mend (specification, section ECO change counts)
+# router may mend (Wight-DPD ECO builds, section ECO change counts)
 
 # 201 cone gates, 544 spare and tie cells, and up to 20 repair cells in each
 # of the two repairs

@@ -213,7 +213,7 @@ figure = "cells_resized"
 max = 0
 
 # Nets whose pins change, nets taken off and the nets within 0.2 um of a
-# used spare, with an allowance (specification, section Metal-only change)
+# used spare, with an allowance (Wight-DPD ECO builds, section Metal-only change)
 [[goal]]
 figure = "nets_rerouted"
 max = 135
