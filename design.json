@@ -73,7 +73,8 @@
       "+test=errors",
       "+test=apb",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=restart"
     ]
   },
   "spec": "doc/plan.rst",

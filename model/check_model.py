@@ -452,9 +452,10 @@ def check_cases(bad):
                 return False, "%s/%s has no generator line" % (name, part)
             files[part] = lines[1:]
         cycles, operations = int(files["meta.hex"][0], 16), int(files["meta.hex"][1], 16)
-        if len(files["stim.hex"]) != cycles or len(files["expect.hex"]) != cycles:
-            return False, "%s: %d cycles but %d stimulus and %d expected lines" % (
-                name, cycles, len(files["stim.hex"]), len(files["expect.hex"]))
+        stored = int(files["meta.hex"][4], 16) if len(files["meta.hex"]) > 4 else cycles
+        if len(files["stim.hex"]) != stored or len(files["expect.hex"]) != stored:
+            return False, "%s: %d cycles stored but %d stimulus and %d expected lines" % (
+                name, stored, len(files["stim.hex"]), len(files["expect.hex"]))
         if len(files["apb.hex"]) != operations or files["apb.hex"][-1][8] != "0":
             return False, "%s: APB script length or end" % name
         for part, width in widths.items():

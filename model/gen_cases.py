@@ -44,8 +44,8 @@ class Script:
         self.operations = []
         self.idle_index = 0
 
-    def add(self, op, address, data=0, mask=0, cycle=0, timed=False, refused=False, note=""):
-        self.operations.append(Operation(op, address, data, mask, cycle, timed, refused, note))
+    def add(self, op, address, data=0, mask=0, cycle=0, timed=False, refused=False, note="", exact=False):
+        self.operations.append(Operation(op, address, data, mask, cycle, timed, refused, note, exact))
 
     def write(self, address, data, cycle=0, timed=False, refused=False, note=""):
         self.add(system.OP_WRITE, address, data, 0, cycle, timed, refused, note or "write %03x" % address)
@@ -59,8 +59,8 @@ class Script:
     def wait(self, cycle):
         self.add(system.OP_WAIT, 0, 0, 0, cycle, False, None, "wait")
 
-    def command(self, bits, cycle=0, timed=False, refused=False, note=""):
-        self.write(COMMAND, bits, cycle, timed, refused, note or "command %x" % bits)
+    def command(self, bits, cycle=0, timed=False, refused=False, note="", exact=False):
+        self.add(system.OP_WRITE, COMMAND, bits, 0, cycle, timed, refused, note or "command %x" % bits, exact)
 
     def end(self):
         self.add(system.OP_END, 0, 0, 0, 0, False, None, "end")
@@ -194,7 +194,7 @@ def run_variants(inputs, script, cycles, loop_delay, observations=None):
     return fast, slow
 
 
-def write_case(name, inputs, script, cycles, loop_delay=LOOP_DELAY, observations=None):
+def write_case(name, inputs, script, cycles, loop_delay=LOOP_DELAY, observations=None, period=None):
     # Extend the run to the frame after the slow script ends
     probe = system.System(inputs, copy.deepcopy(script.operations), len(inputs), loop_delay, system.SLOW,
                           observations, release=RELEASE).run()
@@ -205,18 +205,30 @@ def write_case(name, inputs, script, cycles, loop_delay=LOOP_DELAY, observations
     fast, slow = run_variants(inputs, script, cycles, loop_delay, observations)
     swapped = sum(1 for a in fast.adaptations if a.swap_cycle is not None)
 
+    # Store one period of a run whose streams repeat, and give the period as a fifth meta line
+    stored = cycles
+    meta = [cycles, len(script.operations), loop_delay, swapped]
+    if period is not None:
+        for c in range(period, cycles):
+            if (inputs[c], fast.observations[c], fast.dac[c]) != (
+                    inputs[c - period], fast.observations[c - period], fast.dac[c - period]):
+                raise system.ModelError("%s does not repeat every %d cycles at cycle %d" % (name, period, c))
+        stored = period
+        meta.append(period)
+
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "meta.hex"), "w") as handle:
         handle.write(HEADER + "\n")
-        for value in (cycles, len(script.operations), loop_delay, swapped):
+        for value in meta:
             handle.write("%x\n" % value)
     with open(os.path.join(folder, "stim.hex"), "w") as handle:
         handle.write(HEADER + "\n")
-        handle.write("\n".join(pack_stim(inputs[c], fast.observations[c]) for c in range(cycles)) + "\n")
+        handle.write("\n".join(pack_stim(inputs[c], fast.observations[c]) for c in range(stored)) + "\n")
     with open(os.path.join(folder, "expect.hex"), "w") as handle:
         handle.write(HEADER + "\n")
-        handle.write("\n".join("%05x" % ((d0 & 0x3FF) | ((d1 & 0x3FF) << 10)) for d0, d1 in fast.dac) + "\n")
+        handle.write("\n".join("%05x" % ((d0 & 0x3FF) | ((d1 & 0x3FF) << 10)) for d0, d1 in fast.dac[:stored])
+                     + "\n")
     with open(os.path.join(folder, "apb.hex"), "w") as handle:
         handle.write(HEADER + "\n")
         handle.write("\n".join(pack_apb(o) for o in fast.operations) + "\n")
@@ -639,6 +651,93 @@ def case_apb():
     check(reserved == [system.config_mask(RELEASE)], "CONFIG reads %s after the all-ones write" % reserved)
 
 
+# START after ABORT
+# The bench sets up an exact START a quarter clk period into its cycle. The bridge raises the request 11.5 clk
+# cycles later, at the second pclk edge of the access, where it would also end a refused access after one wait
+# state. Edge 0 follows through the two-flop synchronizer and the sequencer takes the command at edge 3, so the
+# command is at the sequencer 16 cycles after the setup cycle, or 15 to 17 allowing one cycle either way for the
+# synchronizer. Setups from 20 to 12 cycles before the aborted capture's end cross that end with three cycles
+# to spare on either side.
+RESTART_FIRST = -20
+RESTART_LAST = -12
+
+# Loop delay, then the first START, the ABORT and the early START in cycles from the run's first frame
+RESTART_CASES = [
+    (442, 850, FRAME + 600, FRAME + 720),
+    (37, 250, 295, 390),
+]
+
+# Every run takes the same frames and sees the same stream, so the case stores one run. The input is zero at
+# both ends of a run, long enough for the tap line and the amplifier to start each run from rest.
+RESTART_FRAMES = 34
+RESTART_QUIET = 64
+
+
+def case_restart():
+    s = Script()
+    s.read(ID, cycle=64)
+    s.write(GAIN, 0x400)
+    period = RESTART_FRAMES * FRAME
+    runs = []
+    for number, (delay, first, abort, early) in enumerate(RESTART_CASES, 1):
+        # Run once with the early START, then sweep the START across the aborted capture's end
+        offsets = [None] + list(range(RESTART_FIRST, RESTART_LAST + 1))
+        for step, offset in enumerate(offsets):
+            base = len(runs) * period + FRAME
+            boundary = base + FRAME
+            end = boundary + delay + 2 * 512
+            restart = base + early if offset is None else end + offset
+            label = "case %d step %d" % (number, step)
+            if step == 0:
+                s.write(DELAY, delay, cycle=base + 40)
+                s.write(CONFIG, config_value(accumulate_only=1))
+
+            # Start, abort and start again
+            runs.append((len(s.operations), number, step, restart - end, end, boundary))
+            s.command(system.START, base + first, timed=True, note="%s: start" % label)
+            s.command(system.ABORT, base + abort, timed=True, note="%s: abort" % label)
+            s.read(STATUS, note="%s: status after abort" % label)
+            s.command(system.START, restart, timed=True, exact=offset is not None, note="%s: restart" % label)
+            s.read(STATUS, note="%s: status while the aborted capture runs" % label)
+
+            # Wait for DONE and read every running sum
+            s.wait_idle()
+            s.read(STATUS, note="%s: status after the restart" % label)
+            s.read(IRQ_STATUS, note="%s: irq status" % label)
+            s.write(IRQ_STATUS, 3, note="%s: clear irq" % label)
+            s.read_sums()
+            done = boundary + 2 * FRAME + delay + 2 * 512 + K * timing.T_PASS + 1
+            check(frame_after(done, s.reads_after_idle()) * FRAME <= base + period,
+                  "%s does not fit in %d frames" % (label, RESTART_FRAMES))
+    s.end()
+
+    # Repeat one run's stream, quiet at both ends
+    cycles = len(runs) * period
+    stream = noise_pairs(1101, period, 128)
+    replace_span(stream, 0, RESTART_QUIET, [0] * (2 * RESTART_QUIET))
+    replace_span(stream, period - RESTART_QUIET, period, [0] * (2 * RESTART_QUIET))
+    inputs = stream * (len(runs) + 2)
+    model = write_case("restart", inputs, s, cycles, period=period)
+
+    # Check that every restart captured from the boundary after the aborted capture
+    adaptations = model.adaptations
+    check([a.outcome for a in adaptations] == ["aborted", "done"] * len(runs), "restart outcomes %s" % [
+        a.outcome for a in adaptations])
+    for (_, number, step, offset, end, boundary), restart in zip(runs, adaptations[1::2]):
+        captured = restart.captures[0]
+        check(captured["start"] > end and captured["boundary"] == boundary + 2 * FRAME,
+              "case %d step %d: restart captured from %d, started %d, aborted capture ended %d" % (
+                  number, step, captured["boundary"], captured["start"], end))
+
+    # List the runs for the bench's messages
+    with open(os.path.join(CASES, "restart", "sweep.hex"), "w") as handle:
+        handle.write(HEADER + "\n")
+        for index, number, step, offset, end, _ in runs:
+            handle.write("%04x%x%02x%04x%08x\n" % (index, number, step, offset & 0xFFFF, end))
+    print("  %d runs of %d frames, START set up %d to %d cycles from the aborted capture's end" % (
+        len(runs), RESTART_FRAMES, RESTART_FIRST, RESTART_LAST))
+
+
 # Release 1.2 cases
 
 def narrowband_window(inputs, boundary, kind):
@@ -833,7 +932,7 @@ def case_narrowband_start():
 
 
 CASE_FUNCTIONS = [case_workload, case_forward, case_align, case_adapt, case_batch, case_errors,
-                  case_apb]
+                  case_apb, case_restart]
 RELEASE_CASE_FUNCTIONS = {"1.2": [case_narrowband_config, case_narrowband_adapt, case_narrowband_start]}
 
 

@@ -56,6 +56,7 @@ OP_WAIT = 4
 
 FLAG_ERROR = 1
 FLAG_TIMED = 2
+FLAG_EXACT = 4
 
 POLL_LIMIT = 100000
 
@@ -89,13 +90,14 @@ class ModelError(Exception):
 
 
 class Operation:
-    def __init__(self, op, address=0, data=0, mask=0, cycle=0, timed=False, refused=None, note=""):
+    def __init__(self, op, address=0, data=0, mask=0, cycle=0, timed=False, refused=None, note="", exact=False):
         self.op = op
         self.address = address
         self.data = data
         self.mask = mask
         self.cycle = cycle
-        self.timed = timed
+        self.timed = timed or exact
+        self.exact = exact
         self.refused = refused
         self.note = note
         self.error = False
@@ -104,7 +106,8 @@ class Operation:
         self.end = None
 
     def flags(self):
-        return (FLAG_ERROR if self.error else 0) | (FLAG_TIMED if self.timed else 0)
+        return ((FLAG_ERROR if self.error else 0) | (FLAG_TIMED if self.timed else 0)
+                | (FLAG_EXACT if self.exact else 0))
 
     def checked_mask(self):
         if self.op == OP_READ and self.error:
@@ -182,6 +185,7 @@ class System:
         self.adaptations = []
         self.capture_data = None
         self.pass_vectors = None
+        self.aborted_capture_end = None
 
         # Streams and logs
         self.dac = []
@@ -220,6 +224,12 @@ class System:
         self.schedule(t + 1, self.capture_start, 0)
 
     def capture_start(self, t, index):
+        # Wait for a capture that an ABORT left running
+        # The capture unit takes the next start in the cycle after that capture's end, and the new capture
+        # waits for the frame boundary after it.
+        if self.aborted_capture_end is not None and t <= self.aborted_capture_end:
+            self.schedule(self.aborted_capture_end + 1, self.capture_start, index)
+            return
         boundary = (t // FRAME + 1) * FRAME
         end = capture.end_cycle(boundary, self.adaptation.delay)
         self.phase = CAPTURE
@@ -319,6 +329,12 @@ class System:
     def abort(self, t):
         if not self.busy or self.phase in (UPDATE, WAIT_SWAP, CLEAR):
             return
+        # Let a started capture run on to its end
+        if self.phase == CAPTURE and self.adaptation.captures:
+            end = self.adaptation.captures[-1]["end"]
+            if end >= t:
+                self.aborted_capture_end = end
+                self.note("aborted capture runs on to %d" % end)
         self.generation += 1
         self.aborted = True
         self.irq_status |= 2
@@ -461,7 +477,14 @@ class System:
                 previous_end = operation.end
                 self.operation_index += 1
                 continue
-            start = max(operation.cycle + self.variant.start_delay, previous_end)
+            # The bench starts an exact operation in its own cycle, so only the latency to the core varies
+            if operation.exact:
+                if previous_end > operation.cycle:
+                    raise ModelError("exact operation %d (%s) set for cycle %d, previous one ends at %d" % (
+                        self.operation_index, operation.note, operation.cycle, previous_end))
+                start = operation.cycle
+            else:
+                start = max(operation.cycle + self.variant.start_delay, previous_end)
             if operation.timed and start > operation.cycle + timing.APB_TIMED_SLACK:
                 raise ModelError("timed operation %d (%s) would start at %d, cycle %d" % (
                     self.operation_index, operation.note, start, operation.cycle))

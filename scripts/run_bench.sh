@@ -5,12 +5,14 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-build=build/bench/verilator
+bench=${BENCH_BUILD:-build/bench}
+build=$bench/verilator
 start_args=""
 period_ns=0.8889
-all_tests="workload forward align adapt batch errors apb resets reset_sweep"
+all_tests="workload forward align adapt batch errors apb resets reset_sweep restart"
 
 # Use the RTL unless BENCH_RTL names other design files, and pass BENCH_PLUSARGS to every run
+# BENCH_BUILD moves the build and the logs out of build/bench
 rtl=${BENCH_RTL:-$(ls rtl/*.v rtl/*.sv 2>/dev/null || true)}
 if [ -z "$rtl" ]; then
     echo "run_bench: no design files in rtl/" >&2
@@ -21,12 +23,12 @@ fi
 x_initial=""
 case ${BENCH_START:-} in
     random:*)
-        build=build/bench/verilator_x
+        build=$bench/verilator_x
         x_initial="--x-assign unique --x-initial unique"
         start_args="+verilator+rand+reset+2 +verilator+seed+${BENCH_START#random:}"
         ;;
     ones)
-        build=build/bench/verilator_x
+        build=$bench/verilator_x
         x_initial="--x-assign unique --x-initial unique"
         start_args="+verilator+rand+reset+1"
         ;;
@@ -45,7 +47,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 tests=${*:-$all_tests}
 failed=0
 for test in $tests; do
-    log=build/bench/$test.log
+    log=$bench/$test.log
     start=$(date +%s.%N)
     "$build/wight_dpd_tb" $start_args "+test=$test" ${BENCH_PLUSARGS:-} "+period_ns=$period_ns" > "$log" 2>&1 || true
     seconds=$(echo "$(date +%s.%N) - $start" | bc)

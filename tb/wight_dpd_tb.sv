@@ -100,6 +100,9 @@ module wight_dpd_tb;
   end
 
   // Start pclk at an odd phase so that its edges drift against clk.
+  // A test can lengthen one low phase by pclk_stretch to place the next rising edge, only while the bus is idle.
+  real pclk_stretch = 0.0;
+
   initial begin
     #1.737;
     forever begin
@@ -107,6 +110,10 @@ module wight_dpd_tb;
       #(PCLK_PERIOD / 2.0);
       pclk = 1'b0;
       #(PCLK_PERIOD / 2.0);
+      if (pclk_stretch > 0.0) begin
+        #(pclk_stretch);
+        pclk_stretch = 0.0;
+      end
     end
   end
 
@@ -117,6 +124,7 @@ module wight_dpd_tb;
   longint watchdog_limit = 400000;
   int     core_resets = 0;
   bit     file_mode = 1'b0;
+  string  run_label = "";
   logic [31:0] stim_seed = 32'h2545_F491;
   logic [31:0] seq_seed = 32'h9E37_79B9;
 
@@ -138,14 +146,15 @@ module wight_dpd_tb;
 
   always @(posedge clk) begin
     if (core_cycles > watchdog_limit) begin
-      $display("BENCH FAIL watchdog after %0d core cycles (frame cycle %0d)", core_cycles, frame);
+      $display("BENCH FAIL watchdog after %0d core cycles (frame cycle %0d)%s", core_cycles, frame,
+               run_label == "" ? "" : {" in ", run_label});
       $finish;
     end
   end
 
   // Hold the calling process after $finish, since Verilator lets it run on to its next wait.
   task automatic bench_fail(input string reason);
-    $display("BENCH FAIL %s", reason);
+    $display("BENCH FAIL %s%s", reason, run_label == "" ? "" : {" in ", run_label});
     $finish;
     forever #1000;
   endtask
@@ -231,11 +240,12 @@ module wight_dpd_tb;
   endfunction
 
   // File vectors
-  logic [32:0]  meta_mem [0:3];
+  logic [32:0]  meta_mem [0:4];
   logic [44:0]  stim_mem [0:MAX_CYCLES-1];
   logic [20:0]  expect_mem [0:MAX_CYCLES-1];
   logic [116:0] script_mem [0:MAX_OPS-1];
   int run_cycles = 0;
+  int stored_cycles = 0;
   int script_ops = 0;
   int checked_samples = 0;
   int checked_cycles = 0;
@@ -260,15 +270,17 @@ module wight_dpd_tb;
   end
 
   task automatic file_cycle(input int c);
+    int index;
     if (c >= run_cycles) begin
       sample_in = '0;
       obs_in = '0;
       return;
     end
+    index = c % stored_cycles;
 
     // Check the output pair
-    if (dac_out !== expect_mem[c][19:0])
-      bench_fail($sformatf("dac_out at frame cycle %0d: expected %05h, got %05h", c, expect_mem[c][19:0],
+    if (dac_out !== expect_mem[index][19:0])
+      bench_fail($sformatf("dac_out at frame cycle %0d: expected %05h, got %05h", c, expect_mem[index][19:0],
                            dac_out));
     if (c > LATENCY) begin
       checked_samples += 2;
@@ -277,8 +289,8 @@ module wight_dpd_tb;
     if (first_output < 0 && dac_out != 20'd0) first_output = c;
 
     // Drive the next pair
-    {obs_in, sample_in} = stim_mem[c][43:0];
-    if (first_input < 0 && stim_mem[c][19:0] != 20'd0) first_input = c;
+    {obs_in, sample_in} = stim_mem[index][43:0];
+    if (first_input < 0 && stim_mem[index][19:0] != 20'd0) first_input = c;
   endtask
 
   task automatic directed_cycle(input int c);
@@ -1320,18 +1332,19 @@ module wight_dpd_tb;
     open_check({dir, "expect.hex"});
     open_check({dir, "apb.hex"});
 
-    // Read the run lengths
-    for (int i = 0; i < 4; i++) meta_mem[i] = 33'h1_0000_0000;
+    // Read the run lengths, and the stored length of streams that repeat
+    for (int i = 0; i < 5; i++) meta_mem[i] = 33'h1_0000_0000;
     $readmemh({dir, "meta.hex"}, meta_mem);
     for (int i = 0; i < 4; i++) if (meta_mem[i][32]) bench_fail($sformatf("%smeta.hex has fewer than 4 lines", dir));
     run_cycles = int'(meta_mem[0][31:0]);
+    stored_cycles = meta_mem[4][32] ? run_cycles : int'(meta_mem[4][31:0]);
     script_ops = int'(meta_mem[1][31:0]);
-    if (run_cycles < 2 * LATENCY || run_cycles >= MAX_CYCLES)
-      bench_fail($sformatf("%0d cycles in %smeta.hex is out of range", run_cycles, dir));
+    if (stored_cycles < 2 * LATENCY || stored_cycles >= MAX_CYCLES || stored_cycles > run_cycles)
+      bench_fail($sformatf("%0d of %0d cycles stored in %s is out of range", stored_cycles, run_cycles, dir));
     if (script_ops >= MAX_OPS - 1) bench_fail($sformatf("%0d APB operations is out of range", script_ops));
 
     // Load with a sentinel bit so that short or long files are caught
-    for (int i = 0; i <= run_cycles; i++) begin
+    for (int i = 0; i <= stored_cycles; i++) begin
       stim_mem[i] = {1'b1, 44'h0};
       expect_mem[i] = {1'b1, 20'h0};
     end
@@ -1339,16 +1352,17 @@ module wight_dpd_tb;
     $readmemh({dir, "stim.hex"}, stim_mem);
     $readmemh({dir, "expect.hex"}, expect_mem);
     $readmemh({dir, "apb.hex"}, script_mem);
-    if (stim_mem[run_cycles - 1][44] || !stim_mem[run_cycles][44])
-      bench_fail($sformatf("%sstim.hex does not hold %0d lines", dir, run_cycles));
-    if (expect_mem[run_cycles - 1][20] || !expect_mem[run_cycles][20])
-      bench_fail($sformatf("%sexpect.hex does not hold %0d lines", dir, run_cycles));
+    if (stim_mem[stored_cycles - 1][44] || !stim_mem[stored_cycles][44])
+      bench_fail($sformatf("%sstim.hex does not hold %0d lines", dir, stored_cycles));
+    if (expect_mem[stored_cycles - 1][20] || !expect_mem[stored_cycles][20])
+      bench_fail($sformatf("%sexpect.hex does not hold %0d lines", dir, stored_cycles));
     if (script_ops > 0 && script_mem[script_ops - 1][116])
       bench_fail($sformatf("%sapb.hex has fewer than %0d lines", dir, script_ops));
     if (!script_mem[script_ops + 1][116] || (!script_mem[script_ops][116] && script_mem[script_ops][83:80] != 4'd0))
       bench_fail($sformatf("%sapb.hex has more than %0d operations", dir, script_ops));
     $display("bench: %0d cycles, %0d APB operations, loop delay %0d, %0d swaps expected", run_cycles, script_ops,
              meta_mem[2][31:0], meta_mem[3][31:0]);
+    if (stored_cycles < run_cycles) $display("bench: streams repeat every %0d cycles", stored_cycles);
   endtask
 
   // Script player
@@ -1358,6 +1372,73 @@ module wight_dpd_tb;
   int     start_count = 0;
   int     current_delay = 0;
   int     worst_adapt = -1;
+
+  // Restart runs
+  // sweep.hex lists each run of the restart case by its first APB operation, with its case and step, the setup
+  // cycle of its second START less the aborted capture's end, and that end.
+  localparam int MAX_RUNS = 64;
+  localparam int T_PASS = 2072;
+  localparam real SETUP_PHASE = 0.25;
+
+  logic [76:0] sweep_mem [0:MAX_RUNS];
+  int sweep_runs = 0;
+  int sweep_next = 0;
+  int poll_limit = POLL_LIMIT;
+
+  task automatic load_sweep(input string dir);
+    open_check({dir, "sweep.hex"});
+    for (int i = 0; i <= MAX_RUNS; i++) sweep_mem[i] = {1'b1, 76'h0};
+    $readmemh({dir, "sweep.hex"}, sweep_mem);
+    while (sweep_runs < MAX_RUNS && !sweep_mem[sweep_runs][76]) sweep_runs += 1;
+    if (sweep_runs == 0 || !sweep_mem[MAX_RUNS][76])
+      bench_fail($sformatf("%ssweep.hex lists no runs or more than %0d", dir, MAX_RUNS));
+
+    // A restart waits at most for the aborted capture, a boundary and its own capture before K passes
+    poll_limit = 3 * FRAME + 512 + K * T_PASS + 2000;
+    $display("bench: %0d restart runs, polls give up after %0d core cycles", sweep_runs, poll_limit);
+  endtask
+
+  // Name the run that starts at this operation
+  task automatic note_sweep_run(input int index);
+    logic [75:0] entry;
+    int steps;
+    if (sweep_next >= sweep_runs) return;
+    entry = sweep_mem[sweep_next][75:0];
+    if (int'(entry[75:60]) != index) return;
+    steps = 0;
+    for (int i = 0; i < sweep_runs; i++) if (sweep_mem[i][59:56] == entry[59:56]) steps += 1;
+    run_label = $sformatf("restart case %0d step %0d of %0d (loop delay %0d, START set up %0d cycles before the aborted capture ends in cycle %0d)",
+                          entry[59:56], entry[55:48], steps - 1, current_delay, -int'($signed(entry[47:32])),
+                          entry[31:0]);
+    $display("bench: frame cycle %0d, %s", frame, run_label);
+    sweep_next += 1;
+  endtask
+
+  // Place the next pclk edge SETUP_PHASE into the given clk cycle by lengthening one idle low phase of pclk, so
+  // that every exact access crosses in the same number of clk cycles. The clocks are read at a clk falling
+  // edge, where frame and clk_rise cannot be in the middle of an update.
+  task automatic place_setup_edge(input int cycle, input int index);
+    real clk_period;
+    realtime next_rise;
+    realtime target;
+    clk_period = clk_low_ns + clk_high_ns;
+    forever begin
+      @(negedge pclk);
+      next_rise = $realtime + PCLK_PERIOD / 2.0;
+      @(negedge clk);
+      if (apb_psel !== 1'b0)
+        bench_fail($sformatf("APB operation %0d set for cycle %0d with the bus busy", index, cycle));
+      target = clk_rise + (real'(cycle - frame) + SETUP_PHASE) * clk_period;
+      if (target < next_rise)
+        bench_fail($sformatf("APB operation %0d set for cycle %0d cannot start there from cycle %0d", index, cycle,
+                             frame));
+      if (target < next_rise + PCLK_PERIOD) break;
+    end
+    pclk_stretch = target - next_rise;
+    @(posedge pclk);
+    if (frame != cycle)
+      bench_fail($sformatf("APB operation %0d set for cycle %0d starts in cycle %0d", index, cycle, frame));
+  endtask
 
   task automatic note_adapt_cycles(input logic [31:0] rdata);
     int cycles;
@@ -1392,7 +1473,7 @@ module wight_dpd_tb;
     logic [115:0] entry;
     entry = script_mem[index][115:0];
     if (index >= script_ops) return 1'b0;
-    if (entry[83:80] == 4'd0 || entry[83:80] > 4'd3) return 1'b0;
+    if (entry[83:80] == 4'd0 || entry[83:80] > 4'd3 || entry[78]) return 1'b0;
     return frame >= int'(entry[115:84]);
   endfunction
 
@@ -1402,6 +1483,7 @@ module wight_dpd_tb;
     int op;
     logic expect_err;
     bit timed;
+    bit exact;
     logic [11:0] addr;
     logic [31:0] data;
     logic [31:0] mask;
@@ -1418,6 +1500,7 @@ module wight_dpd_tb;
       op = int'(entry[83:80]);
       expect_err = entry[76];
       timed = entry[77];
+      exact = entry[78];
       addr = entry[75:64];
       data = entry[63:32];
       mask = entry[31:0];
@@ -1425,8 +1508,10 @@ module wight_dpd_tb;
       if (cycle >= run_cycles) bench_fail($sformatf("APB operation %0d is set for cycle %0d, after the run", script_index,
                                                     cycle));
 
-      // Start at the first pclk edge in or after the given cycle
-      while (frame < cycle) @(posedge pclk);
+      // Start at the first pclk edge in or after the given cycle, or exactly in it
+      note_sweep_run(script_index);
+      if (exact) place_setup_edge(cycle, script_index);
+      else while (frame < cycle) @(posedge pclk);
       start = frame;
       if (timed && start > cycle + TIMED_SLACK)
         bench_fail($sformatf("timed APB operation %0d set for cycle %0d started in cycle %0d", script_index, cycle,
@@ -1459,7 +1544,7 @@ module wight_dpd_tb;
               bench_fail($sformatf("APB operation %0d, poll of %03h in cycle %0d: pslverr %0d, expected %0d",
                                    script_index, addr, frame, slverr, expect_err));
             if ((rdata & mask) === (data & mask)) break;
-            if (frame - start > POLL_LIMIT)
+            if (frame - start > poll_limit)
               bench_fail($sformatf("APB operation %0d, poll of %03h from cycle %0d: still %08h, expected %08h mask %08h",
                                    script_index, addr, start, rdata, data, mask));
           end
@@ -1700,6 +1785,7 @@ module wight_dpd_tb;
     if (!$value$plusargs("cases=%s", dir)) dir = "tests/cases";
     dir = {dir, "/", name, "/"};
     load_case(dir);
+    if (name == "restart") load_sweep(dir);
     watchdog_limit = run_cycles + POLL_LIMIT + 20000;
     file_mode = 1'b1;
 
@@ -1722,6 +1808,11 @@ module wight_dpd_tb;
       bench_fail($sformatf("APB script unfinished at the end of the run, operation %0d of %0d", script_index,
                            script_ops));
     $display("bench: APB script of %0d operations complete", script_index);
+    if (sweep_runs > 0) begin
+      if (sweep_next != sweep_runs) bench_fail($sformatf("%0d of %0d restart runs played", sweep_next, sweep_runs));
+      run_label = "";
+      $display("bench: %0d restart runs, each to DONE with every running sum as in the model", sweep_runs);
+    end
 
     // Read ADAPT_CYCLES once more after any START
     if (start_count > 0) begin
