@@ -359,14 +359,20 @@ from R4-8 on are that review's.
        the aborted capture's done and pulses the capture start in the next
        cycle, while the capture unit is still busy in its tail cycle. The
        unit ignores the start, so the adaptation waits in PHASE 1 with BUSY
-       set until a core reset, and later STARTs wait too. Release 1.0.1's RTL
-       does the same.
+       set until a core reset, and later STARTs wait too. A START that
+       reaches the sequencer in the cycle of that done hangs by a second
+       path: the sequencer enters its drain state after the done pulse has
+       passed. Every release before 1.1.2 does the same.
      - blocks a requirement
-     - Open. The capture unit should also accept a start in its tail cycle
-       (two spare gates in metal). A scratch copy with that change passed
-       the failing case and all twelve release 1.2 runs.
-     - None yet. A bench case of START, ABORT during the capture wait, START
-       and the run to DONE, which needs R4-9's model change.
+     - Release 1.1.2: the capture unit also takes a start in its tail cycle,
+       and the sequencer enters its drain state only while the capture's
+       done is low, so a START in the done cycle goes straight to the
+       capture.
+     - ``restart``, which sweeps the START's arrival across the aborted
+       capture's end, after an ABORT during the capture and one before the
+       boundary, and runs each adaptation to DONE with the sums compared.
+       tests/restart/seen_failing.sh: it hangs on the old RTL and on each
+       half of the mend alone.
    * - R4-9
      - The reference model drops an aborted capture and puts the next one at
        the next frame boundary (2,048 for a START at cycle 1,328, ABORT and
@@ -375,9 +381,12 @@ from R4-8 on are that review's.
        the cycle of done, one cycle before the real unit, so its "START after
        an aborted capture" case passes while the RTL hangs.
      - likely miss
-     - Open. The model keeps the aborted capture running, and the stand-in
-       stays busy through the cycle after done.
-     - None yet (with R4-8)
+     - The model keeps the aborted capture running and starts the next
+       capture at the first frame boundary after its end (4,096 in the
+       example). The stand-in stays busy through the cycle after done and
+       takes a start there.
+     - ``restart`` against the model; the control unit bench's START sweep,
+       which hangs on the old sequencer at the done cycle
    * - R4-10
      - No release 1.2 case wrote CONFIG during an adaptation with BATCH above
        0, so a design that took NARROWBAND live from the second capture on
