@@ -371,9 +371,11 @@ START
   adaptation ends after the last pass.
 ABORT
   Stops a running adaptation before its update step. The sums of completed
-  passes stay in the running-sum memory (the row of the pass in progress is
-  undefined, since an ABORT during its write-back leaves it partly written),
-  the coefficients are kept, and ABORTED and ERROR are set. BUSY is clear by
+  passes stay in the running-sum memory, the coefficients are kept, and
+  ABORTED and ERROR are set. The row of the pass in progress keeps its old
+  sums when the ABORT comes before the pass writes them back (from its cycle
+  2,060 of 2,072), and is undefined when it comes during that write-back,
+  which it leaves partly written. BUSY is clear by
   the first STATUS read after the ABORT. An ABORT in phase 1 lets the capture
   that it meets run on to its end without effect, also one still waiting for
   its frame boundary, and a START in that time waits for it and then runs as

@@ -506,8 +506,31 @@ def case_errors():
     for i in range(K):
         s.read(active_address(i), note="active %d after abort" % i)
     abort_end = capture_end + 4 * timing.T_PASS
+
+    # Seed row 0 after a clear and abort the KEEP pass that loads it
+    # The pass is cut between its load and its write-back, so the row must
+    # still hold the seeds. A write enable left over from CLEAR_SUMS would
+    # turn the load into writes and zero the row.
+    frame = frame_after(abort_end, s.reads_after_idle())
+    s.command(system.CLEAR_SUMS, cycle=frame * FRAME + 40, note="clear sums before keep")
+    s.wait_idle()
+    row_seeds = [(-1) ** n * (n + 1) * 0x071E2D3C4B for n in range(N)]
+    for n, value in enumerate(row_seeds):
+        s.write_sum(n, value)
+    s.write(CONFIG, config_value(keep=1, accumulate_only=1))
+    start = command_cycle(frame + 2)
+    s.command(system.START, start, timed=True, note="start keep after clear")
+    capture_end = adaptation_timeline(start, ALIGNED_DELAY, accumulate_only=True)["capture_end"]
+    s.command(system.ABORT, capture_end + timing.T_PASS // 2, timed=True, note="abort first keep pass")
+    s.wait_idle()
+    s.read(STATUS, note="status after keep abort")
+    s.read(IRQ_STATUS, note="irq after keep abort")
+    s.write(IRQ_STATUS, 3)
+    s.read_sums(range(N))
+    s.read_sums([N])
+    keep_abort_end = capture_end + timing.T_PASS
     s.end()
-    cycles = frame_after(abort_end, 0) * FRAME
+    cycles = frame_after(keep_abort_end, 0) * FRAME
 
     inputs = noise_pairs(601, cycles + SPARE, 128)
     for kind, boundary in special:
@@ -527,7 +550,16 @@ def case_errors():
     model = write_case("errors", inputs, s, cycles)
 
     outcomes = [a.outcome for a in model.adaptations]
-    check(outcomes == ["error"] * 5 + ["done", "aborted"], "errors outcomes %s" % outcomes)
+    check(outcomes == ["error"] * 5 + ["done", "aborted", "aborted"], "errors outcomes %s" % outcomes)
+
+    # Check that the aborted KEEP pass left its seeded row alone
+    kept = model.adaptations[7]
+    check(kept.keep and len(kept.captures) == 1 and not any(p["cycle"] > kept.start for p in model.passes),
+          "keep adaptation after the clear finished a pass")
+    reads = [o.data for o in model.operations if o.op == system.OP_READ and o.note.startswith("sum ")]
+    seeds = [word for value in row_seeds for word in (value & ALL, (value >> 32) & ALL)]
+    check(reads[-2 * N - 2:-2] == seeds and reads[-2:] == [0, 0], "row 0 after the keep abort reads %s" % [
+        hex(r) for r in reads[-2 * N - 2:]])
 
     # Check that the drawn tones are caught by the p_2 threshold alone
     for number, kind in ((3, "second tone"), (4, "third tone")):
