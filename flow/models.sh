@@ -5,7 +5,7 @@ set -u
 build=${MODEL_BUILD:-build/wight_dpd}
 views=${VIEWS_DIR:-build/views}
 work=$build/models
-guard=3.0
+guard=4.0
 mkdir -p "$work"
 
 # Build the model of one mode and corner

@@ -20,6 +20,7 @@ COLORS = {
     "tap": (55, 55, 60),
     "fill": (38, 38, 44),
     "other": (170, 170, 170),
+    "spare": (0, 235, 235),
     "pin": (255, 60, 60),
 }
 
@@ -63,6 +64,7 @@ LEGEND = [
     ("tap", "TAP CELLS"),
     ("fill", "FILL"),
     ("other", "BUFFERS AND TOP LEVEL"),
+    ("spare", "SPARE CELLS"),
     ("pin", "PINS"),
 ]
 
@@ -111,6 +113,8 @@ def legend(width, size):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spare"
     unit = name.split(".")[0] if "." in name else ""
     if unit.startswith("u_sram"):
         return "u_sram"

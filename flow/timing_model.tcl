@@ -35,8 +35,8 @@ puts "timing_model: wrote $work/$name.raw.lib"
 # constraints' loads and their doubles, so that the comparison tests the
 # tables between their points.
 set clock_slews {10 40 80 160}
-set data_slews {3 6 10 16 26 40}
-set loads {1 3 6 12 24 48}
+set data_slews {3 6 10 16 26 40 64 100}
+set loads {1 3 6 12 24 48 72 96}
 set handle [open $work/$name.flat w]
 puts $handle "axis clock $clock_slews"
 puts $handle "axis data $data_slews"
