@@ -61,22 +61,25 @@ capacitance. Every port arc is then rebuilt from the flat slack of that pin,
 as a table of the clock pin's slew against the data pin's slew (setup and
 hold) or against the output load (clock-to-output). Each output has two
 clock-to-output arcs, the longest path for setup and the shortest for hold,
-written under the clock's two states so that OpenSTA keeps both. The arcs
-are finally set so that the model's slack at every pin is 3 ps below the
-flat slack under the constraints' own drivers and loads. The section Timing
-models against flat timing gives how close they are.
+written under the clock's two states so that OpenSTA keeps both. The tables
+run to a data slew of 100 ps and a load of 96 fF, so that a data input driven
+one size weaker than the constraints assume, ``scan_en`` included, stays
+inside them. The arcs are finally set so that the model's slack at every pin
+is exactly 4 ps below the flat slack under the constraints' own drivers and
+loads. The section Timing models against flat timing gives how close they
+are.
 
 The delay arcs are written before derating, because your top derates them as
 it derates its own cells. Set the same global derates as the SDC files (0.95
 early and 1.05 late on cell and net delays) and no other on the block, and
-the models' slack is 3 ps below what flat timing gives. The setup and hold arcs carry
+the models' slack is 4 ps below what flat timing gives. The setup and hold arcs carry
 no derate of their own, as OpenSTA applies none to checks.
 
 In the GDS the six SRAMs are empty cells named after their masters
 (``fakeram_256x64``, ``fakeram7_128x64`` and ``fakeram7_256x32``), because
 the kit's fakeram macros have no layout. Merge your memory layouts into them,
 or treat them as black boxes in your DRC and LVS. The kit has no
-device-level LVS deck, so the LVS of run 09 traced the GDS's metal and vias
+device-level LVS deck, so the LVS of run 14 traced the GDS's metal and vias
 to the cells' pins.
 
 Placement and abutment
@@ -161,15 +164,15 @@ as it would from a wide shape.
 The table below gives the share of the outline that the abstract covers on
 each layer. On M1 to M8 it counts the obstructions, and on M9 the
 obstructions and the supply pins together, each as a union of rectangles.
-The figures come from run 10 (release 1.0.1), read back by the view check
-that ``make views`` runs.
+The figures come from run 14, read back by the view check that ``make
+views`` runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Use inside the block
-     - Outline covered (run 10)
+     - Outline covered (run 14)
    * - M1
      - Cell rails and pins
      - 100%
@@ -189,7 +192,7 @@ that ``make views`` runs.
      - Signals, clock and supply straps at 5.4 um
      - 100%
    * - M7
-     - Clock, 67 um of signal wire in run 09, supply straps at 10.8 um
+     - Clock and signals (87 um of wire in run 14), supply straps at 10.8 um
      - 100%
    * - M8
      - Horizontal supply straps at 10.8 um
@@ -216,9 +219,8 @@ Clocks
 ``clk`` enters on the south edge and ``pclk`` on the west edge. The two are
 asynchronous. ``pclk`` can run at any frequency up to 200 MHz, and you can
 stop it while no APB access is in progress. The block's clock trees start at
-the pins, and you balance your tree against their insertion delay. In run 09
-(release 1.0, whose layout release 1.0.1 keeps) it was as follows, as a mean
-over the block's registers.
+the pins, and you balance your tree against their insertion delay. In run 14
+it was as follows, as a mean over the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -232,16 +234,16 @@ over the block's registers.
      - 245
      - 186
    * - ``pclk``
-     - 93
-     - 65
-     - 49
+     - 84
+     - 59
+     - 45
 
 The Liberty views carry the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the ``clk`` and ``pclk`` pins.
 
-The skew inside the block is closed with the block. In run 09 the ``clk``
-tree had 61.3 ps of skew at SS, and the registers on port paths arrived
-within 26.4 ps of the mean, against the sign-off limit of 5% of the period
+The skew inside the block is closed with the block. In run 14 the ``clk``
+tree had 73.7 ps of skew at SS, and the registers on port paths arrived
+within 28.7 ps of the mean, against the sign-off limit of 5% of the period
 (44.4 ps). The port budgets count from that mean, so what the block leaves
 to you is the skew between it and the registers on the other side of each
 interface. Balance ``clk`` so that the front-end interface block's registers
@@ -367,16 +369,16 @@ rest at the block's pins.
    :header-rows: 1
 
    * - Rail
-     - Block, run 09
+     - Block, run 14
      - Left for your grid
    * - VDD
-     - 1.02% (7.13 mV, at the clock buffer of SRAM C0)
-     - 0.98% (6.87 mV)
+     - 1.02% (7.16 mV, at the clock buffer of SRAM C0)
+     - 0.98% (6.84 mV)
    * - VSS
-     - 1.29% (9.04 mV, at SRAM W)
-     - 0.71% (4.96 mV)
+     - 1.29% (9.03 mV, at SRAM W)
+     - 0.71% (4.97 mV)
 
-The workload power was 56.6 mW at TT in run 09, 34.9 mW of it in the SRAMs
+The workload power was 56.82 mW at TT in run 14, 34.9 mW of it in the SRAMs
 and 4.9 mW in the clock tree.
 The sign-off measured it on the final netlist with extracted parasitics, with
 activity from the testbench's workload run: 32 frames of band-limited noise
@@ -387,14 +389,16 @@ not counted.
 Scan
 ----
 
-Scan is full, with nine chains stitched by placement.
+Scan is full, with nine chains stitched by placement. The 48 spare
+flip-flops of run 14 are on no chain, because their clock and inputs are
+tied low.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flip-flops (run 09)
+     - Flip-flops (run 14)
      - Ports
    * - 0, 2, 5
      - ``clk``
@@ -419,7 +423,7 @@ shift mode constraints). ``scan_en`` high holds every scan flip-flop on its
 scan input and every clock gate open. A load of the longest chain takes 652
 shift cycles (6.52 us). ``scan_in`` and ``scan_out`` have a fifth of the shift
 period (2 ns) outside the block, counted from the mean arrival of their
-chain's clock. Shift-mode setup closed with 7.37 ns of slack at SS in run 09.
+chain's clock. Shift-mode setup closed with 7.43 ns of slack at SS in run 14.
 
 The shift-mode models time ``scan_in`` and ``scan_out`` for shift, and they
 also carry setup and hold arcs from ``scan_en`` to both clocks. They are
@@ -463,8 +467,8 @@ two conditions:
 * each input's driver one size weaker, ``clk`` and ``pclk`` included (BUFx4
   to BUFx2, BUFx2 to HB1xp67), and each output load doubled
 
-The table gives the model's slack less the flat slack, from run 10 (release
-1.0.1). Negative figures are pessimistic.
+The table gives the model's slack less the flat slack, from run 14. Negative
+figures are pessimistic.
 
 .. list-table::
    :header-rows: 1
@@ -474,27 +478,27 @@ The table gives the model's slack less the flat slack, from run 10 (release
      - Weaker drivers, doubled loads, SS (ps)
      - Weaker drivers, doubled loads, FF (ps)
    * - Input setup (both modes)
-     - -3.00
-     - -0.62 to -3.07
-     - -1.06 to -3.01
+     - -4.00
+     - -1.34 to -4.07
+     - -2.08 to -4.01
    * - Input hold (both modes)
-     - -3.00
-     - -0.47 to -2.51
-     - -1.95 to -4.64
+     - -4.00
+     - -0.99 to -3.40
+     - -2.83 to -5.20
    * - Output setup (both modes)
-     - -3.00
-     - -1.94 to -2.84
-     - -2.43 to -4.79
+     - -4.00
+     - -3.22 to -3.73
+     - -3.31 to -5.51
    * - Output hold (both modes)
-     - -3.00
-     - -0.44 to -2.52
-     - -1.07 to -2.40
+     - -4.00
+     - -1.15 to -3.47
+     - -2.19 to -3.43
 
 Nothing has to be added at the top for these pins beyond the SDC files'
-derates. The models are set 3 ps below flat timing at the constraints'
-drivers, and the weaker drivers and doubled loads used up to 2.56 ps of that.
-A still weaker driver can use up the rest, so check such a pin in flat
-timing.
+derates. The models are set 4 ps below flat timing at the constraints'
+drivers. In run 14 the weaker drivers and doubled loads used up to 3.01 ps of
+that, on the hold of ``scan_en`` in shift mode at SS. A still weaker driver
+can use up the rest, so check such a pin in flat timing.
 
 The models leave out the paths inside the block (the SRAM paths among them)
 and the crossings between ``clk`` and ``pclk``. No port arc passes through an

@@ -392,7 +392,7 @@ set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*
 if {$spread > 1} { lappend chain_problems "clk chains differ by $spread flops" }
 
 # Judge the spare flops
-# A spare flop (release 1.1 ECO) waits for a metal-only fix with its clock and
+# A spare flop waits for a metal-only fix with its clock and
 # inputs tied low and its output open, so it belongs in no chain and is
 # exempt by its name. A spare that is chained, clocked, driven or loaded is
 # no spare and fails, as does every other flop outside a chain. A metal ECO
