@@ -135,3 +135,12 @@ the figures of the last full sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 6,534 (final, spares included)
+   * - 14 release 1.1.2: new layout with the START hand-off mended and spare cells by the flow (development build)
+     - 6f05336, a8878af
+     - GDS, hand-off views and full sign-off (PASS, working and release bars); views failed twice on the model comparison first
+     - +19.0
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 6,611 (final, spares included)
