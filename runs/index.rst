@@ -144,3 +144,12 @@ the figures of the last full sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 6,611 (final, spares included)
+   * - 15 release 1.1.2: release run from a fresh clone
+     - a8878af
+     - GDS, hand-off views and full sign-off (PASS, working and release bars); every file equal to run 14's
+     - +19.0
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 6,611 (final, spares included)

@@ -47,3 +47,19 @@ wight_dpd-patch,setup_slack_ns,0.027379
 wight_dpd-patch,synth_cells,39986
 wight_dpd-patch,timed_endpoints,22038
 wight_dpd-patch,wire_length_um,244125
+wight_dpd_1_1_2,bench_adapt_cycles,22483
+wight_dpd_1_1_2,bench_forward_latency,11
+wight_dpd_1_1_2,bench_samples_per_cycle,2
+wight_dpd_1_1_2,cell_area_um2,6610.73
+wight_dpd_1_1_2,core_area_um2,18785.6
+wight_dpd_1_1_2,die_area_um2,19418.3
+wight_dpd_1_1_2,excepted_endpoints,328
+wight_dpd_1_1_2,exceptions,10
+wight_dpd_1_1_2,hold_slack_ns,0.009101
+wight_dpd_1_1_2,max_delays_ns,15.8889
+wight_dpd_1_1_2,period_ns,0.8889
+wight_dpd_1_1_2,power_mw,56.8244
+wight_dpd_1_1_2,setup_slack_ns,0.019013
+wight_dpd_1_1_2,synth_cells,40002
+wight_dpd_1_1_2,timed_endpoints,22038
+wight_dpd_1_1_2,wire_length_um,255183
