@@ -175,6 +175,11 @@ the requirements; the design was changed where they held.
 Release 1.1
 -----------
 
+The ECO targets, scripts and mutant lists that this section and the next
+name (``make patch-*``, ``make metal-*``, eco/, tests/eco and tests/metal)
+run at commit 1d69d2f. Release 1.1.2 carries release 1.1's function in its
+own RTL and layout, and its bench keeps ``reset_sweep``.
+
 The plan of release 1.1 (the completion rule of the Wight-DPD interface,
 section Access completion and commit points, put into the routed database as
 a functional ECO with spare cells) was read against the requirements before
