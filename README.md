@@ -209,7 +209,7 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks on the RTL, the flow through global placement with the
 flow and floorplan checks, the early sign-off of the placed database
 (`signoff run --early`) and the four-state reset simulation, and ends with
-each step's result and time. It takes about 10 minutes on 15 cores.
+each step's result and time. It took 13 minutes on 15 cores at commit 8edd895.
 
 Other targets:
 
