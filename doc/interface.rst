@@ -210,9 +210,12 @@ Resets
 
 ``sample_in`` and ``obs_in`` are ignored while the core is in reset.
 
-An APB access that the bridge takes up 10 ``clk`` cycles or more after
-``rst_n`` is sampled low, and before the reset status has crossed back (4
-``pclk`` cycles after the core leaves reset at most), is refused. After
+An APB access whose setup phase the bridge samples from 4 ``clk`` cycles and
+2 ``pclk`` cycles after ``rst_n`` falls, until the reset status has crossed
+back (4 ``pclk`` cycles after the core leaves reset at most), is refused by
+the bridge after one wait state, or after up to three if it is the first
+access after ``presetn``. One taken up earlier in a core reset can
+instead be refused by the core, with the wait states of the handshake. After
 ``presetn``, the bridge leaves its own reset at the third ``pclk`` edge that
 samples ``presetn`` high, and takes up an access from the fifth such edge on,
 once its synchronizers show the core's reset status. An access held back by
@@ -413,12 +416,16 @@ in which two requests meet on one register, memory or bank is listed here.
 
    * - Case
      - Outcome
-   * - Any access while the core is in reset or its reset status is crossing
+   * - Any access whose setup phase the bridge samples from 4 ``clk``
+       cycles and 2 ``pclk`` cycles after ``rst_n`` falls, until the core's
+       reset status has crossed back to ``pclk``
      - Refused by the bridge itself, with no handshake. The access ends
        after one wait state (``apb_pready`` is low in the first cycle of the
-       access phase and high in the second), or after up to two for the
+       access phase and high in the second), or after up to three for the
        first access after ``presetn``, which the bridge holds until its
-       synchronizers settle (section Resets)
+       synchronizers settle (section Resets). One taken up earlier in a core
+       reset can instead be refused by the core, with the wait states of the
+       handshake
    * - Unmapped address, or a write to an RO register
      - Refused
    * - Write to SHADOW while BUSY

@@ -15,6 +15,8 @@ module wight_dpd_tb;
   localparam int APB_WAIT_LIMIT = 2000;
   localparam int RESET_CLK_MIN = 32;
   localparam int RESET_PCLK_MIN = 4;
+  // An access started 10 clk cycles into a core reset has its setup phase sampled one pclk period (5.6 clk cycles of 888.9 ps)
+  // later, past the 4 clk and 2 pclk cycles (15.25 clk cycles) from which the bridge refuses it by itself.
   localparam int REFUSE_AFTER_CLK = 10;
   localparam int SYNC_SETTLE_PCLK = 4;
   localparam int IMPULSE_CYCLE = 24;

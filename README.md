@@ -44,8 +44,8 @@ signoff NUM_THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`, then `make
 picture-final`). Both bars gave **SIGNOFF PASS** (28 and 29 checks, the
 `record` check matching all 18 figures in runs/signoff.csv), every own check
 passed, and every database file and view came out equal to run 14's. The
-pending list is empty. Later commits change documents and a comment in the
-floorplan check.
+pending list is empty. Later commits change documents, a comment in the
+floorplan check and a comment in the bench.
 
 | Figure (sign-off) | Release 1.1.1 (run 13) | Release 1.1.2 (runs 14 and 15) |
 |---|---|---|
